@@ -1,0 +1,25 @@
+include = "signoff/prw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/prw/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/prw/base/6_final.odb"
+gds = "build/flow/results/asap7/prw/base/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prw.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prw.sdc"]
+vars = { MODE = "shift" }
