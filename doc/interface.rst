@@ -203,7 +203,7 @@ register and counters, when any of these holds:
      - Status bit
    * - opcode 3
      - `bad_opcode`
-   * - length 0, or over 32 for an insert or overwrite
+   * - length 0, over 32 for an insert or overwrite, or over 256 for a delete
      - `bad_length`
    * - insert offset over 256, or delete or overwrite ending past byte 256
      - `bad_range`
@@ -211,7 +211,7 @@ register and counters, when any of these holds:
      - `slot_overflow`
 
 Every condition that holds sets its bit, and the command counts once in
-`dropped`. The range check of an opcode 3 command is not made.
+`dropped`. The length and range checks are not made for opcode 3.
 
 Commands are processed in the order of their handshakes. A command to a
 context that is busy (see Commits) is accepted but waits in the intake

@@ -26,7 +26,8 @@ one payload segment each, in slot order. Each elementary interval that
 starts at `p` then gives one payload segment `[p-offset, end-offset)` of
 the deciding overwrite, nothing for a deciding delete, or copies when no
 command covers it. Adjacent elementary intervals with the same decision
-(the same overwrite slot, or both copies) are merged first. A copy run
+(the same overwrite slot, or both copies) are merged first, unless an
+insert sits at the join. A copy run
 longer than 64 bytes is cut into segments of 64 bytes from its start,
 and the rest. An empty plan still closes the head with one empty word.
 
