@@ -310,10 +310,14 @@ counts the commits that leave between two points in steady state.
 
 The latency of a commit is the number of cycles from its commit handshake
 (cycle 0) to the first cycle in which `out_valid` is high for its first
-word. It must be at most 16 when no other commit is in the PRW, the
-packet buffer answers at its fastest (with the request high in cycle `q`,
-beat `w` is valid in cycle `q+2+w`), and `out_ready` is high. The PRW
-raises the request in cycle 1 when it holds a request credit.
+word. It must be at most 16 when no other commit is in the PRW,
+`out_ready` is high, the packet buffer answers at its fastest (with the
+request high in cycle `q`, beat `w` is valid in cycle `q+2+w`), and the
+first output word holds no original byte past byte 127. The PRW raises
+the request in cycle 1 when it holds a request credit.
+
+The throughput target assumes that the packet buffer sends a waiting
+beat within three cycles of the return credit that allows it.
 
 Register ring
 -------------
@@ -427,13 +431,15 @@ run during reset.
      - 4 cycles of `ring_clk`
      - ring node and the ring side of the register crossing
 
-The handshake outputs fall no later than the third rising edge of their
-clock after the reset input falls, and no transfer is accepted from that
-edge until the reset ends. During a core reset the command, commit and
-output ports accept nothing, and `pb_req_valid` and `pb_rsp_credit` are
-low. The first transfer can be accepted in the first cycle in which
-`cmd_ready` or `commit_ready` is high again, which is the third cycle
-after `core_rst_n` rises at the latest. Edit lists, commits in flight and
+The handshake outputs fall just after the second or third rising edge of
+their clock after the reset input falls. A transfer at or before that
+edge completes and is then lost to the reset, and no transfer completes
+after it until the reset ends. During a core reset the command, commit
+and output ports accept nothing, and `pb_req_valid` and `pb_rsp_credit`
+are low. `cmd_ready` is high again within five cycles after
+`core_rst_n` rises. `commit_ready` also needs a request credit, which the
+packet buffer sends no earlier than 16 cycles after its own release.
+Edit lists, commits in flight and
 words not yet sent are lost. The packet buffer is reset with the PRW.
 
 A ring reset alone clears the ring node. A transaction in progress is

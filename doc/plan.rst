@@ -98,7 +98,7 @@ The cycle of the commit handshake is cycle 0.
    * - 4
      - decisions, segment list, lengths
    * - 5
-     - first pair issued; its payload words and head words 0 and 1 were read ahead
+     - first pair issued; its payload words and head word 0 were read ahead
    * - 6
      - both lanes select and rotate their source bytes
    * - 7
@@ -109,7 +109,11 @@ The cycle of the commit handshake is cycle 0.
      - `out_valid`
 
 A first word of up to nine pairs (seventeen segments, the eight-edit
-worst case) therefore leaves by cycle 16.
+worst case) therefore leaves by cycle 16. With the packet buffer at its
+fastest, beat `w` reaches the staging macro input registers at the end
+of cycle `3+w` straight from the pins, and head word `w` serves segments
+issued from cycle `5+w`. A first word whose copies come from head words
+0 and 1 meets the limit, which is why the latency target names byte 127.
 
 To save the read cycle, the lanes use data already held at the macro
 outputs. A macro output keeps the last word read until the next read of
@@ -171,3 +175,497 @@ Edit-list entry (28 bits): opcode in bits 1:0, offset in 10:2, length in
 Every macro input is driven from a register in the wrapper, placed at the
 macro's pin edge. Reads win over writes at a wrapper. A writer holds its
 write until the wrapper reports it done.
+
+Floorplan
+---------
+
+The tile is a rectangle 1.6 times as wide as it is high, and its core
+holds the macros and the placed cells (taps included) at 56%
+utilization. The macros take 16 x 1,556 + 8 x 88 = 25,600 um2 by their
+LEF footprints (33.25 x 46.8 um and 14.63 x 6.0 um). We expect about
+9,000 um2 of placed cells. The outline is recomputed from every
+synthesis until it is frozen, with `A_synth` the synthesized cell area
+and `m` = 2.16 um the margin between outline and core on each side::
+
+   A_cells = 1.2 x A_synth         (scan swap, taps, clock tree, repair)
+   A_core  = (25,600 + A_cells) / 0.56
+   H       = (2.6 m + sqrt(0.36 m^2 + 1.6 A_core)) / 1.6
+   W       = 1.6 H
+
+`W` and `H` are the outline, and the core is `W - 2m` by `H - 2m`,
+rounded to whole sites (0.054 um) and rows (0.27 um). At 9,000 um2 of
+cells the outline is 320.0 x 200.0 um and the core 315.74 x 195.75 um
+(725 rows).
+
+A column of four 64x256 macros is 187.2 um high and needs its keep-out
+at both ends, so the core must be at least 191.2 um high. The formula
+gives that for 7,500 um2 of placed cells or more (6,250 um2 from
+synthesis). With less, the columns no longer fit at 56%, and the
+floorplan has to be reviewed again before the outline is frozen.
+
+The 64x256 macros stand in four columns, and the logic that uses each
+column sits in the channel that its pins face. Every macro has all its
+pins on one edge, on M4, which is the west edge in orientation R0 and
+the east edge in MY. From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width at 9,000 um2
+     - Contents
+   * - W band
+     - 16 um
+     - command and commit input registers, the four-entry command buffer, slot counts, busy contexts
+   * - PA
+     - 33.25 um
+     - P0 to P3 (`g_slot[0..3].u_payload`), MY, pins east
+   * - C1
+     - 36 um
+     - payload wrapper registers, the write fan-out of both intake write ports, each lane's 8-to-1 payload read mux
+   * - PB
+     - 33.25 um
+     - P4 to P7 (`g_slot[4..7].u_payload`), R0, pins west
+   * - C2
+     - 86 um
+     - edit-list block, sorter and planner in the west part, return registers and skid buffer along the north edge, staging wrapper registers at the S pins, both lanes and the packer ring in the east part
+   * - S
+     - 33.25 um
+     - staging (`u_stage.g_bank[b].g_half[h]`), R0, pins west
+   * - C3
+     - 30 um
+     - FIFO wrapper and pair registers, descriptor queue, flop path, output control
+   * - F
+     - 33.25 um
+     - output FIFO (`u_out_fifo.g_quarter[q]`), R0, pins west
+   * - East band
+     - 14.74 um
+     - output register
+
+The channels take any change of the core width in proportion to these
+figures. In a column the four macros abut and are ordered by index from
+the top (S holds bank 0 half 0, bank 0 half 1, bank 1 half 0 and bank 1
+half 1), and the column is centred in the core height.
+
+The packer ring sits in C2 beside the lanes rather than beside the
+FIFO. Only the complete word and its controls (about 560 nets) then
+cross S, where the two lanes' rotated words and byte masks would need
+about 1,180.
+
+The eight 64x28 macros form one block beside the sorter. E0 to E3 are
+stacked in MY with their pins east, and E4 to E7 in R0 with their pins
+west, 10 um apart. The sorter input register and the edit-list wrapper
+registers sit in that gap, so the block is about 39.3 x 24 um. It is
+placed in the west part of C2 at mid-height, because all eight banks
+are read in one cycle and captured by one register, and because the
+commit port drives their read registers in cycle 0.
+
+Pins sit on the edge that faces their neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layer
+     - Span
+   * - west
+     - `cmd_*`, `commit_*`
+     - 327
+     - M4
+     - full height, `commit_*` in the middle third
+   * - north
+     - `pb_*`
+     - 548
+     - M5
+     - over C2 and S, `pb_req_*` at the west end
+   * - east
+     - `out_*`
+     - 542
+     - M4
+     - full height
+   * - south
+     - `ring_*`, `ring_id`, clocks, resets, `test_mode`, `scan_en`, `scan_in`, `scan_out`
+     - 76
+     - M5
+     - over C2, `core_clk` at its centre
+
+Keep-outs:
+
+- A 2 um placement halo surrounds each macro column and the edit-list
+  block. Macros within a column or a stack abut.
+- The wrapper input registers are placed in the first rows beyond the
+  halo on the pin edge (see Hold and B0 margins for the net length).
+- Signals route on M2 to M7. M8 and M9 carry only the power mesh.
+- The channels keep whitespace for the B0 ECO. At 9,000 um2 of cells
+  they are about a quarter full.
+
+Every macro obstructs M1 to M4 over its whole area, and M8 and M9 hold
+the mesh, so signals cross a column on M5 to M7. The east-west runs take
+M6, with M5 and M7 for the steps north and south. A column offers about
+2,900 M6 tracks (187.2 um at 64 nm), and the power stacks from the
+macros' M4 pins up to M9 take about a third of them. The crossings need
+about 680 nets over PA (the intake's two write ports to C1 and the
+edit-list writes to C2), 670 over PB (both lanes' payload words), 560
+over S and 545 over F (the output word), which leaves each column at
+well under half of its free M6.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Sinks
+   * - `core_clk`
+     - 1.0 ns
+     - 10 ns
+     - over 10,000 flip-flops, the 24 macro clock pins, the clock gates
+   * - `ring_clk`
+     - 4.0 ns, asynchronous to `core_clk`
+     - 10 ns
+     - about 100 flip-flops
+
+There are two timing modes, `func` (`test_mode` and `scan_en` at 0) and
+`shift` (both at 1). Capture cycles run with `test_mode` at 1 and
+`scan_en` at 0 at the shift clock, and are covered by the two modes
+together.
+
+- Setup uncertainty is 30 ps in both modes. Hold uncertainty is 5 ps in
+  A0, except 10 ps at the macro inputs, and 10 ps everywhere in B0.
+- On-chip variation is 5% each way on cells and nets. The macros have a
+  typical view only, so their delays and checks take 10% each way at
+  every corner.
+- Setup is checked at SS (0.63 V, 100 C), hold at SS and FF. Power, IR
+  drop and the clock slew limit at register pins are taken at TT.
+
+Each domain has its own synchronizer, `u_core_reset_sync` and
+`u_ring_reset_sync`. It holds two flip-flops without reset that sample
+the raw reset input, so assertion is synchronized as well as release,
+and its output is the second flip-flop or, when `test_mode` is 1, the
+raw input.
+
+- A reset that falls between clock edges changes nothing until the next
+  edge, so no handshake output of a running neighbour's interface moves
+  between its edges.
+- Every control flip-flop takes a synchronous reset from that output.
+  Data registers have no reset. ASAP7 scan flip-flops have no reset pin,
+  which is why the reset is synchronous.
+- `cmd_ready`, `commit_ready`, `out_valid`, `pb_req_valid` and
+  `pb_rsp_credit` are their registers ANDed with the core output, and
+  `ring_out_valid` its register ANDed with the ring output. The same
+  signal that starts the internal reset therefore closes the ports.
+- The synchronizer flip-flops stay out of the scan chains. In shift the
+  raw reset passes the multiplexer and is timed as a shift input.
+- In func the raw reset reaches only the first synchronizer flip-flop,
+  bounded to one period of its clock and with no hold check. The
+  synchronized reset is an ordinary timed path, buffered from the
+  synchronizer near the clock pins to the control flip-flops.
+
+The minimum reset lengths and what a reset of one domain alone does are
+given in PRW interface (Resets).
+
+The register ring reaches the core registers through a four-phase
+handshake:
+
+1. The ring node decodes a request to its own `ring_id`, holds
+   `reg_write`, `reg_addr` and `reg_wdata`, and raises `reg_req`.
+2. `prw_regs` sees `reg_req` through a `prw_sync` in `core_clk`, makes
+   the access in one cycle, holds `reg_rdata` and `reg_error`, and
+   raises `reg_ack`.
+3. The ring node sees `reg_ack` through a `prw_sync` in `ring_clk`,
+   takes the held read data and error, lowers `reg_req` and starts the
+   response.
+4. `prw_regs` sees `reg_req` low and lowers `reg_ack`. The ring node
+   raises no new request before it has seen `reg_ack` low.
+
+Every path between the two clocks is bounded to one `core_clk` period
+with no hold check. The held buses are sampled at least two synchronizer
+stages after they settle, so that bound is ample.
+
+Scan is full and uses 16 chains:
+
+- Chains 0 to 14 hold the `core_clk` flip-flops, and no core chain is
+  more than 1% longer than the shortest. Chain 15 holds only the
+  `ring_clk` flip-flops. No chain mixes clocks, so no lockup latch is
+  needed.
+- Synthesis maps to flip-flops without scan (`DFFHQNx1` and its
+  sizes). After floorplan every flip-flop except the synchronizers is
+  swapped to `SDFHx1`, and the chains are stitched by location after
+  global placement.
+- Clock gates are `ICGx1_ASAP7_75t_R` behind `prw_clock_gate`, with
+  their test enable on `scan_en`, so every gated clock runs in shift.
+
+The clock trees are planned as follows:
+
+- Each clock has one tree from its pin on the south edge. `core_clk`
+  enters at the centre of C2, so its trunk runs north into the middle of
+  the tile.
+- The 24 macro clock pins are sinks of the register tree, not of a tree
+  of their own, and they are balanced early. At FF they arrive 40 to
+  60 ps before the clock pins of their own wrapper registers, which
+  covers the macro input hold by skew rather than delay cells (see Hold
+  and B0 margins).
+- The slew is at most 80 ps at every pin of a tree (buffers, clock
+  gates and clock pins) at every corner and in both modes, and at most
+  60 ps at register clock pins at TT. The tree is built to meet 80 ps at
+  SS. The wire's share of a slew does not shrink at TT as the driver's
+  does, so our own script measures both limits on the final layout and
+  fails the sign-off run on a miss.
+
+Timing budgets
+--------------
+
+The latency of the Pipeline section depends on when head words reach
+the staging macro outputs. With the packet buffer at its fastest, beat
+`w` is at the pins in cycle `3 + w`. It goes from the pins straight into
+the staging wrapper's input registers in that cycle (into the skid
+buffer only when a read holds that bank), so head word `w` can be read
+in cycle `4 + w` and serves segments issued from cycle `5 + w`. The
+payload reads of the context's words issue by cycle 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Commit
+     - Head, at the earliest
+   * - 0
+     - handshake, edit-list read registers and request registers load
+     -
+   * - 1
+     - edit-list macros read
+     - `pb_req_valid`
+   * - 2
+     - range check and key compare into the sorter register
+     -
+   * - 3
+     - sort, elementary intervals
+     - beat 0 into the staging registers
+   * - 4
+     - decisions, segment list
+     - beat 1 in, head word 0 read issued
+   * - 5
+     - first pair issued
+     - beat 2 in, head word 1 read issued
+   * - 6
+     - first pair selected and rotated, second pair issued
+     - beat 3 in, head word 2 read issued
+   * - 7
+     - first pair merged
+     - head word 3 read issued
+   * - 6 + p
+     - pair `p` merged, word complete, output register loaded
+     -
+   * - 7 + p
+     - `out_valid`
+     -
+
+A first word of `p` pairs therefore leaves in cycle `7 + p` as long as
+its pair `j` (counting from 0) needs no head word beyond `j`. A pair that
+needs a later word waits for it, and the words that follow wait with it.
+
+- The target case of nine segments, all in the first word, gives
+  `p` = 5 and cycle 12.
+- Seventeen segments need eight inserts or overwrites and no delete.
+  Their first word then holds only original bytes 0 to 63, so `p` = 9
+  gives cycle 16.
+- A delete adds at most one segment where an insert or overwrite adds
+  two, so with a delete among eight edits `p` is at most 8. One cycle of
+  waiting for head word 1 still gives cycle 16.
+- A first word that needs original bytes past byte 127, after a long
+  delete, waits for head word 2 or 3. A delete of bytes 0 to 191
+  with seven 1-byte overwrites at 193, 195 and so on to 205 gives
+  `p` = 8 with head word 3 in its first pair, so the first pair issues
+  in cycle 8 and the word leaves in cycle 18.
+
+The 16-cycle bound therefore holds for every commit whose first output
+word holds no original byte past byte 127.
+
+Every port budget is counted from the mean clock arrival at the
+registers. Inside the tile a path has the cycle minus the neighbour's
+share and the 30 ps of uncertainty, and the capture register's setup
+and the wire come out of that. The neighbours' shares are listed in
+PRW integration (Port budgets). Gate levels are counted at about
+16 ps each at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Inside the tile
+     - Between pin and register
+   * - `cmd_*`, `commit_*` inputs
+     - west
+     - 570 ps
+     - the input registers and their load enable, and the commit fast path (handshake AND, up to 250 um of buffered wire to the edit-list read registers and the request registers), about 25 levels in all
+   * - `cmd_ready`, `commit_ready`
+     - west
+     - 570 ps
+     - register in the W band and the reset AND
+   * - `pb_*` inputs
+     - north
+     - 420 ps
+     - the beat into the staging wrapper registers over up to 180 um (bank decode, read-wins mux, clock-gate enable) and into the skid buffer, `pb_req_credit` into the credit counter, about 15 levels
+   * - `pb_*` outputs
+     - north
+     - 420 ps
+     - register beside the pin, reset AND on `pb_req_valid` and `pb_rsp_credit`
+   * - `out_ready`
+     - east
+     - 520 ps
+     - the load enable of the output register (a buffer tree to 541 flip-flops) and the pop decision ahead of the registers in C3, about 20 levels
+   * - `out_*` outputs
+     - east
+     - 520 ps
+     - output register in the east band, reset AND on `out_valid`
+   * - ring ports
+     - south
+     - 1,970 ps of `ring_clk`
+     - ring node registers, no logic
+   * - every port in shift
+     -
+     - 5,970 ps
+     - first or last flip-flop of a chain, test controls
+
+The beat has to reach the staging wrapper registers in its own cycle,
+with no port register ahead of them. Otherwise head word 0 serves no
+segment before cycle 6, and every latency grows by one.
+
+The macros' only timing view gives a read of 218 ps from the clock pin,
+240 ps with the 10% derate, and 50 ps of setup and hold on every input.
+A cycle that starts with a macro read leaves about 700 ps for logic.
+
+- Edit-list banks into the sorter register (cycle 2) need the range
+  check against `L` and the first key compares, about 200 ps.
+- FIFO macros into the output register need the flop-path mux and the
+  crossing of F, about 100 ps.
+- Staging and payload macros into the lane registers (cycle 6) are the
+  longest, as below.
+
+The lane cycle takes the macro read (240 ps), the payload 8-to-1 mux
+and the crossing of PB (about 100 ps), the source select and the merge
+of two head words by start offset (about 40 ps), and six rotator levels
+with their select buffering (about 160 ps), then setup and uncertainty
+(55 ps). That is about 600 ps. Each select register is duplicated per
+64 bits in each level, so no select drives more than 64 mux bits.
+
+The packer cycle (cycle 7) takes the lane register, the precomputed
+byte masks and ring word index, the byte merge into the ring, and the
+fill and word-complete test, about 200 ps at SS. The fill loop holds
+only the mask merge, the fill count and the test, because destinations
+and masks come from the planner. The output FIFO reserves a commit's
+words before its first segment issues, so the ring drains a complete
+word every cycle and the planner can count the words that will have
+drained by the merge cycle.
+
+At 200 Mpps the intake sees four commands in every five cycles. Each
+command writes one edit-list bank and one payload bank, so a period
+needs four edit-list writes and four payload writes. The commit read
+takes all eight edit-list banks for one cycle, and the rebuild reads
+each payload bank at most once, with reads winning at the wrapper. With one
+write a cycle the four remaining cycles would all be needed, and a
+payload read in the way would push a command into the next period.
+The intake buffer of four writes two commands a cycle when their slots
+differ, which gives eight slot writes in the four cycles that the
+commit read leaves, against four needed.
+
+Power
+-----
+
+The sixteen 64x256 macros are taken at 4 mW each and the eight 64x28 at
+1 mW, 72 mW in all, and the logic adds about 40 mW. That is 112 mW, or
+1.8 W/mm2 over the core, and we plan the grid for 2 W/mm2. The macro
+columns are denser (2.6 W/mm2) than the channels.
+
+- Cell rails are M1 and M2 followpins (0.018 um at 0.54 um per net).
+- The mesh is M8 (horizontal) and M9 (vertical) straps 1.6 um wide at
+  10.8 um per net, with VDD and VSS interleaved. It runs over the macros
+  too.
+- Rails reach M9 through via stacks at every strap crossing, kept two
+  cuts wide so that they take few M3 to M7 tracks. The macros' M4 pins
+  reach M9 the same way.
+- Static drop is held to 3% per rail (21 mV of 0.7 V) at TT, counted
+  from the feed points. The NP's own drop to those points is outside
+  this budget.
+
+The feed pitch comes from a resistor model of the mesh (M8 and M9 at
+0.401 ohm per square) with the macro current over the columns and the
+logic current spread over the channels. To it we add the rail between
+two stacks and the stack itself, about 1.8 mV at twice the average
+logic density and 3.5 mV if the logic power doubles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed pitch
+     - Points per net
+     - Drop at 40 mW of logic
+     - Drop at 80 mW of logic
+   * - 40 um (8 x 5)
+     - 40
+     - 6.5 mV (0.9%)
+     - 9.3 mV (1.3%)
+   * - 50 um (6 x 4)
+     - 24
+     - 9.3 mV (1.3%)
+     - 13.0 mV (1.9%)
+   * - 65 um (5 x 3)
+     - 15
+     - 15.1 mV (2.2%)
+     - 21.9 mV (3.1%)
+
+We take 50 um, the widest pitch that holds 3% with the logic power
+doubled. `power.sources` holds, for VDD and for VSS, 24 points in six
+columns and four rows at the centres of an even division of the core
+(52.6 x 48.9 um at the estimated outline), each moved to the centre line
+of the nearest M9 strap of its net. The analysis holds each point as a
+1.6 um square pad, the width of that strap.
+
+Hold and B0 margins
+-------------------
+
+B0 is a script on the A0 routed database that tightens hold uncertainty
+to 10 ps and the data-net transition limit to 100 ps. It works within
+these limits:
+
+- at most 3,000 cells added or resized, and at most 1% of instances
+  moved
+- the clock tree, the macros and the flip-flops frozen
+- setup WNS at SS not below zero, the SLVT share and the hold-buffer
+  area within their limits, and the netlist proved equivalent to A0's
+
+Two kinds of repair cannot fit in that. The extra 5 ps of hold
+uncertainty turns every macro input with less than 5 ps of A0 slack
+into a violation. All 264 inputs of a 64x256 macro see one clock
+arrival, and neither that clock nor the driving flip-flops may change,
+so one such macro can cost 264 delay cells, and twelve would pass
+3,000. The second kind is the net from a frozen flip-flop to a macro
+input. An LVT `SDFHx1` reaches 100 ps at SS at about 7.6 fF, and the
+macro pin takes 5 fF of that, so beyond about 12 um of wire the net
+passes 150 ps but not 100 ps. A0 is therefore built with two margins,
+each with its reason in the constraints:
+
+- Macro input hold is closed with 10 ps of hold uncertainty at FF, in
+  both modes. With the 10% derate a macro input needs 55 ps of hold,
+  and an `SDFHx1` at the pin edge gives about 30 ps at FF, so the early
+  macro clock of Clocks and resets covers the rest.
+- Every net from a flip-flop to a macro input is sized for 100 ps at SS
+  in A0. About 4,500 nets are held to it by placing the wrapper
+  registers at the pin edge and by a stronger driver where needed.
+
+Everything else in A0 is closed to A0's own figures. From the first
+routed A0 run on, the flow writes the B0 gap report, which reads the A0
+database with B0's constraints and gives:
+
+- Hold endpoints under 10 ps at FF in either mode, grouped by macro,
+  with the other endpoints counted apart.
+- Data nets over 100 ps at SS, grouped the same way.
+- The cells that B0 would add or resize for them, which must stay under
+  about 2,000, leaving the rest of the 3,000 for what the gap report
+  cannot see.

@@ -1,0 +1,225 @@
+PRW integration
+===============
+
+The network processor holds eight PRW tiles, one beside each
+packet-engine cluster. A tile is a hard block of about 320 x 200 um with
+each interface on the edge that faces its neighbour. The cluster's
+command and commit ports are on the west edge, the packet buffer's on
+the north, the output consumer's on the east, and the register ring,
+clocks, resets and test on the south. The behaviour at the ports is
+specified in PRW interface, and the floorplan and budgets in PRW plan.
+
+Clocks
+------
+
+- `core_clk` runs at 1.0 GHz and `ring_clk` at 250 MHz. The two have no
+  phase or frequency relation, and the tile needs none.
+- Both clocks must run whenever either reset is asserted, because each
+  reset is sampled in its own clock.
+- In scan shift both clock ports carry the 100 MHz shift clock.
+- The tile's Liberty models give the clock insertion delay to its
+  registers. The NP balances `core_clk` so that the tile's mean register
+  clock arrival matches that of the cluster and the output consumer,
+  since the port budgets count from it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Shared with
+   * - `core_rst_n`
+     - 8 cycles of `core_clk`
+     - the packet buffer
+   * - `ring_rst_n`
+     - 4 cycles of `ring_clk`
+     -
+
+- The two resets may be asserted and released in any order, alone or
+  together. What each does alone is given in PRW interface (Resets).
+- Every low pulse on a reset input must last at least its minimum. A
+  shorter pulse can reset part of the tile.
+- The tile's own release comes two or three `core_clk` edges after
+  `core_rst_n` rises. The packet buffer must leave reset within 8
+  cycles of that release.
+
+A start-up runs as follows:
+
+1. Both clocks run, and both resets are held low for at least their
+   minimum lengths.
+2. The resets are released. `cmd_ready` is high by the third cycle
+   after `core_rst_n` rises.
+3. The tile sends its four return credits in cycles 16 to 19 after its
+   release. The packet buffer sends its request credits no earlier than
+   16 cycles after its own release.
+4. `commit_ready` rises once the first request credit has arrived.
+
+Packet buffer
+-------------
+
+The packet buffer is across the die from the tile and must meet these
+rules:
+
+- It answers every request with exactly four beats, `pb_rsp_beat` 0 to
+  3, whatever the packet's length. The beats of one request may come in
+  any order and between beats of other requests.
+- It sends a beat only while it holds a return credit, and counts one
+  credit for each cycle of `pb_rsp_credit`.
+- It grants request credits with `pb_req_credit`, one a cycle, and never
+  more than 32 beyond the requests it has received.
+- It sends no credit before 16 cycles after its own release from
+  reset (see Resets for the order of the two releases).
+- To hold one commit every five cycles, it sends a waiting beat no later
+  than two cycles after the return credit that allows it. The tile has
+  four return credits, and a credit comes back two cycles after its beat
+  at the earliest.
+
+The latency figure assumes the fastest answer, with beat `w` at the tile
+in cycle `q + 2 + w` for a request in cycle `q`.
+
+Command cluster
+---------------
+
+The cluster posts commands and commits on two valid/ready interfaces in
+`core_clk`. A commit includes every command to its context whose
+handshake came before it or in the same cycle, so the cluster needs no
+wait between its last command and the commit. `cmd_ready` can fall at
+any time (a full command buffer or a reset), and `commit_ready` also
+falls while the tile has no staging slot or request credit free.
+
+Output consumer
+---------------
+
+The consumer takes 64-byte words in commit order. Every word carries
+the commit's handle, and the last word of a head has `out_end` set and
+may hold 0 bytes. The consumer appends the packet's tail by that handle.
+It may hold `out_ready` low at any time, and `out_valid` and the word
+then stay unchanged. A long stall fills the tile's output FIFO and then
+stops commits through `commit_ready`. The throughput target assumes
+`out_ready` high.
+
+Register ring and strap
+-----------------------
+
+- `ring_id` is tied to a constant, different for every node on its ring.
+  It must not change while `ring_rst_n` is high.
+- The ring master sends one transaction at a time. It sends the next
+  request only after the response to the previous one has come back, so
+  a node never sees a flit while it is sending a response.
+- A ring reset of a tile loses the transaction in progress without a
+  response. The master needs a time-out longer than a trip round the
+  ring plus a register access, and sends the request again when it
+  expires.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - `test_mode`
+     - `scan_en`
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - `core_clk` and `ring_clk` at speed
+   * - scan shift
+     - 1
+     - 1
+     - both ports at 100 MHz
+   * - capture
+     - 1
+     - 0
+     - both ports at 100 MHz
+
+- `scan_in[n]` enters chain `n`, and `scan_out[n]` leaves it. Chains 0
+  to 14 shift on `core_clk` and chain 15 on `ring_clk`. The chain
+  lengths are in the tile's scan report.
+- The tile has no lockup latch at its chain ends. An NP chain that joins
+  chains of different clocks adds its own.
+- With `test_mode` at 1 the resets bypass the tile's synchronizers and
+  act directly. They are held high during shift.
+- `test_mode` and `scan_en` are static in functional mode.
+
+Port budgets
+------------
+
+Each budget is the neighbour's share of the cycle, the same in both
+directions, counted from the mean clock arrival at the registers on
+each side. For an input it covers the neighbour's clock-to-output, its
+logic and the wire to the tile's pin. For an output it covers the wire
+from the pin, the neighbour's logic and its setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Neighbour's share
+   * - command and commit
+     - west
+     - 400 ps
+   * - packet buffer
+     - north
+     - 550 ps
+   * - rewritten head
+     - east
+     - 450 ps
+   * - register ring and `ring_id`
+     - south
+     - 2.0 ns of `ring_clk`
+   * - every port in scan shift
+     -
+     - 4.0 ns
+
+Data inputs must be driven no weaker than `BUFx2_ASAP7_75t_R` and the
+clock inputs no weaker than `BUFx4_ASAP7_75t_R`. Each output drives at
+most 5 fF, so the NP buffers every longer route. The packet-buffer route
+crosses the die and must be pipelined in the NP wherever it cannot meet
+550 ps.
+
+Power
+-----
+
+The tile's VDD and VSS meshes end on M9 straps, 1.6 um wide. The NP
+feeds each net at 24 points in six columns and four rows, about 50 um
+apart, at the positions given with the hand-off views. At the expected
+112 mW each point carries about 7 mA. The tile holds its static drop
+to 3% per rail from these points at TT, and the NP's own drop up to them
+comes on top, so the NP keeps its share of the chip's budget apart.
+
+Hand-off views
+--------------
+
+Both revisions are delivered as the cell `prw` with the same outline,
+pins, macro placement, clock tree and flip-flops, so B0 replaces A0
+without a change to the NP netlist or floorplan. B0 differs from A0
+only by the cells that the ECO adds or resizes and their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout. The SRAM macros are references without layout, since the kit ships none, and are merged at the NP level.
+   * - LEF
+     - outline, pins, obstructions on M1 to M7 and the M9 power straps
+   * - Liberty
+     - timing models at SS, TT and FF, each written with one corner loaded and from constraints without the clock port's driving cell
+   * - netlist
+     - the Verilog netlist of the final layout
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - the constraints of the `func` and `shift` modes
+
+The macros have only a typical timing view, so every Liberty figure that
+passes through a macro is an estimate. The Makefile builds all views for
+both revisions from a clean checkout, A0 from the frozen flow and B0 by
+the ECO script on A0's routed database.
