@@ -1,0 +1,66 @@
+// Wrapper of the 64x256 SRAM macro with registered macro inputs.
+module prw_sram_64x256 (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rd_en,
+  input  logic [5:0]   rd_addr,
+  input  logic         wr_en,
+  input  logic [5:0]   wr_addr,
+  input  logic [255:0] wr_data,
+  output logic         wr_done,
+  output logic [255:0] rd_data
+);
+
+  logic         write_taken;
+  logic         chip_enable;
+  logic         write_enable;
+  logic [5:0]   address;
+  logic [255:0] write_data;
+  logic         data_clk;
+
+  // READ WINS
+  assign write_taken = wr_en & ~rd_en;
+
+  // MACRO INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chip_enable <= 1'b0;
+      write_enable <= 1'b0;
+      wr_done <= 1'b0;
+    end else begin
+      chip_enable <= rd_en | wr_en;
+      write_enable <= write_taken;
+      wr_done <= write_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en | wr_en) begin
+      address <= rd_en ? rd_addr : wr_addr;
+    end
+  end
+
+  // WRITE DATA
+  // The wrapper has no scan_en port, so the gate's test enable is tied low.
+  prw_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (write_taken),
+    .scan_en (1'b0),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    write_data <= wr_data;
+  end
+
+  // MACRO
+  fakeram7_64x256 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (rd_data)
+  );
+
+endmodule
