@@ -1,4 +1,4 @@
-// Command and commit intake with slot counts, edit-list writes and the commit read.
+// Command and commit intake with slot counts, bank writes over two shared buses and the commit read.
 module prw_cmd_intake (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -103,7 +103,6 @@ module prw_cmd_intake (
   logic [25:0]  entry_header [ENTRIES];
   logic [255:0] entry_data [ENTRIES];
   logic [5:0]   entry_context [ENTRIES];
-  logic [27:0]  entry_edit [ENTRIES];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic         entry_clk;
@@ -124,15 +123,14 @@ module prw_cmd_intake (
 
     assign entry_header[e] = header_q;
     assign entry_data[e] = data_q;
-
-    // context and edit-list entry
-    assign entry_context[e] = entry_header[e][5:0];
-    assign entry_edit[e] = {8'd0, entry_header[e][25:17], entry_header[e][16:8], entry_header[e][7:6]};
+    assign entry_context[e] = header_q[5:0];
   end
 
   // CONTEXT STATE
-  logic [63:0]      busy_q;
-  logic [63:0][3:0] slot_count_q;
+  // A busy context has no slot count, so one code of the count marks it busy.
+  localparam logic [3:0] BUSY = 4'd9;
+
+  logic [63:0][3:0] context_state_q;
 
   // COMMIT REGISTER
   logic        commit_valid_q;
@@ -151,6 +149,7 @@ module prw_cmd_intake (
   logic [8:0]  process_length;
   logic [9:0]  process_end;
   logic [3:0]  process_count;
+  logic        process_busy;
   logic [3:0]  process_errors;
   logic        process_blocked;
   logic        process_go;
@@ -163,7 +162,8 @@ module prw_cmd_intake (
   assign process_offset = process_header[16:8];
   assign process_length = process_header[25:17];
   assign process_end = {1'b0, process_offset} + {1'b0, process_length};
-  assign process_count = slot_count_q[process_context];
+  assign process_count = context_state_q[process_context];
+  assign process_busy = process_count[3] & process_count[0];
 
   assign process_errors[0] = process_opcode == 2'd3;
   assign process_errors[1] = (process_length == 9'd0) | ((process_opcode == 2'd0 | process_opcode == 2'd2) & process_length > 9'd32);
@@ -171,98 +171,135 @@ module prw_cmd_intake (
   assign process_errors[3] = process_count[3];
 
   // A command posted after the waiting commit must not join that commit's list.
-  assign process_blocked = busy_q[process_context] | (entry_after_q[process_index] & commit_valid_q & process_context == commit_context_q);
+  assign process_blocked = process_busy | (entry_after_q[process_index] & commit_valid_q & process_context == commit_context_q);
   assign process_go = (process_q != tail_q) & ~process_blocked;
   assign process_assign = process_go & ~(|process_errors);
 
   // SLOT STATE PER ENTRY
-  logic [ENTRIES-1:0]      edit_pending_q;
-  logic [ENTRIES-1:0]      pay_pending_q;
-  logic [ENTRIES-1:0]      edit_pending_next;
-  logic [ENTRIES-1:0]      pay_pending_next;
+  localparam int EDIT = 0;
+  localparam int PAYLOAD = 1;
+
+  logic [1:0][ENTRIES-1:0] pending_q;
+  logic [1:0][ENTRIES-1:0] pending_kept;
+  logic [1:0][ENTRIES-1:0] pending_next;
+  logic [1:0][ENTRIES-1:0] present_q;
+  logic [1:0][ENTRIES-1:0] present_next;
+  logic [1:0][ENTRIES-1:0] sent_q;
+  logic [1:0][ENTRIES-1:0] write_done;
+  logic [1:0][BANKS-1:0]   bank_done;
   logic [ENTRIES-1:0][2:0] entry_slot_q;
   logic [ENTRIES-1:0][2:0] entry_slot_next;
-  logic [ENTRIES-1:0]      edit_done_entry;
-  logic [ENTRIES-1:0]      pay_done_entry;
-  logic [BANKS-1:0]        edit_owner_valid_q;
-  logic [BANKS-1:0][ENTRIES-1:0] edit_owner_q;
-  logic [BANKS-1:0]        pay_owner_valid_q;
-  logic [BANKS-1:0][ENTRIES-1:0] pay_owner_q;
 
+  assign bank_done[EDIT] = edit_wr_done;
+  assign bank_done[PAYLOAD] = pay_wr_done;
+
+  // A done belongs to the write that was on that bank in the previous cycle.
   always_comb begin
     logic assign_here;
     for (int e = 0; e < ENTRIES; e++) begin
-      edit_done_entry[e] = 1'b0;
-      pay_done_entry[e] = 1'b0;
-      for (int k = 0; k < BANKS; k++) begin
-        edit_done_entry[e] = edit_done_entry[e] | (edit_owner_valid_q[k] & edit_owner_q[k][e] & edit_wr_done[k]);
-        pay_done_entry[e] = pay_done_entry[e] | (pay_owner_valid_q[k] & pay_owner_q[k][e] & pay_wr_done[k]);
-      end
       assign_here = process_assign & (process_index == 2'(e));
-      edit_pending_next[e] = (edit_pending_q[e] & ~edit_done_entry[e]) | assign_here;
-      pay_pending_next[e] = (pay_pending_q[e] & ~pay_done_entry[e]) | assign_here;
+      for (int w = 0; w < 2; w++) begin
+        write_done[w][e] = sent_q[w][e] & bank_done[w][entry_slot_q[e]];
+        pending_kept[w][e] = pending_q[w][e] & ~write_done[w][e];
+        pending_next[w][e] = pending_kept[w][e] | assign_here;
+      end
       entry_slot_next[e] = assign_here ? process_count[2:0] : entry_slot_q[e];
     end
   end
 
   // RETIRE IN ORDER
-  assign pop = (head_q != process_q) & ~edit_pending_next[head_index] & ~pay_pending_next[head_index];
+  // The head is never the entry assigned now, so the slot lookup stays off this path.
+  assign pop = (head_q != process_q) & ~pending_kept[EDIT][head_index] & ~pending_kept[PAYLOAD][head_index];
 
-  // BANK OWNERS
-  logic [BANKS-1:0]              edit_owner_valid_next;
-  logic [BANKS-1:0][ENTRIES-1:0] edit_owner_next;
-  logic [BANKS-1:0]              pay_owner_valid_next;
-  logic [BANKS-1:0][ENTRIES-1:0] pay_owner_next;
+  // WRITE BUS SELECTION
+  // A write stays on its bus until its done shows, which is one cycle after the write is taken, so a taken
+  // write is repeated once with the same word.
+  logic [1:0][1:0][1:0]  bus_entry_q;
+  logic [1:0][1:0]       bus_valid_next;
+  logic [1:0][1:0][1:0]  bus_entry_next;
+  logic [1:0][1:0][2:0]  bus_slot_next;
+  logic [1:0][BANKS-1:0] bank_valid_q;
+  logic [1:0][BANKS-1:0] bank_bus_q;
+  logic [1:0][BANKS-1:0] bank_valid_next;
+  logic [1:0][BANKS-1:0] bank_bus_next;
 
   always_comb begin
-    logic [ENTRIES-1:0] edit_candidates;
-    logic [ENTRIES-1:0] pay_candidates;
-    for (int k = 0; k < BANKS; k++) begin
+    logic [1:0] entry;
+    for (int w = 0; w < 2; w++) begin
+      bus_valid_next[w] = '0;
+      bus_entry_next[w] = '0;
+      bus_slot_next[w] = '0;
+
+      // oldest first
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry = head_index + 2'(i);
+        if (pending_kept[w][entry]) begin
+          if (!bus_valid_next[w][0]) begin
+            bus_valid_next[w][0] = 1'b1;
+            bus_entry_next[w][0] = entry;
+            bus_slot_next[w][0] = entry_slot_q[entry];
+          end else if (!bus_valid_next[w][1] & (entry_slot_q[entry] != bus_slot_next[w][0])) begin
+            bus_valid_next[w][1] = 1'b1;
+            bus_entry_next[w][1] = entry;
+            bus_slot_next[w][1] = entry_slot_q[entry];
+          end
+        end
+      end
+
+      // The command assigned now is the youngest write, so it is placed last, which keeps the slot lookup
+      // out of the age search.
+      if (process_assign & !bus_valid_next[w][0]) begin
+        bus_valid_next[w][0] = 1'b1;
+        bus_entry_next[w][0] = process_index;
+        bus_slot_next[w][0] = process_count[2:0];
+      end else if (process_assign & !bus_valid_next[w][1] & (process_count[2:0] != bus_slot_next[w][0])) begin
+        bus_valid_next[w][1] = 1'b1;
+        bus_entry_next[w][1] = process_index;
+        bus_slot_next[w][1] = process_count[2:0];
+      end
+
       for (int e = 0; e < ENTRIES; e++) begin
-        edit_candidates[e] = edit_pending_next[e] & (entry_slot_next[e] == 3'(k));
-        pay_candidates[e] = pay_pending_next[e] & (entry_slot_next[e] == 3'(k));
+        present_next[w][e] = (bus_valid_next[w][0] & (bus_entry_next[w][0] == 2'(e)))
+                           | (bus_valid_next[w][1] & (bus_entry_next[w][1] == 2'(e)));
       end
 
-      if (edit_owner_valid_q[k] & ~edit_wr_done[k]) begin
-        edit_owner_valid_next[k] = 1'b1;
-        edit_owner_next[k] = edit_owner_q[k];
-      end else begin
-        edit_owner_valid_next[k] = |edit_candidates;
-        edit_owner_next[k] = edit_candidates & (~edit_candidates + 1'b1);
-      end
-
-      if (pay_owner_valid_q[k] & ~pay_wr_done[k]) begin
-        pay_owner_valid_next[k] = 1'b1;
-        pay_owner_next[k] = pay_owner_q[k];
-      end else begin
-        pay_owner_valid_next[k] = |pay_candidates;
-        pay_owner_next[k] = pay_candidates & (~pay_candidates + 1'b1);
+      for (int k = 0; k < BANKS; k++) begin
+        bank_bus_next[w][k] = bus_valid_next[w][1] & (bus_slot_next[w][1] == 3'(k));
+        bank_valid_next[w][k] = (bus_valid_next[w][0] & (bus_slot_next[w][0] == 3'(k))) | bank_bus_next[w][k];
       end
     end
   end
 
+  // WRITE BUSES
+  logic [1:0][5:0]   edit_bus_addr;
+  logic [1:0][19:0]  edit_bus_data;
+  logic [1:0][5:0]   pay_bus_addr;
+  logic [1:0][255:0] pay_bus_data;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      edit_bus_addr[b] = entry_context[bus_entry_q[EDIT][b]];
+      edit_bus_data[b] = entry_header[bus_entry_q[EDIT][b]][25:6];
+      pay_bus_addr[b] = entry_context[bus_entry_q[PAYLOAD][b]];
+      pay_bus_data[b] = entry_data[bus_entry_q[PAYLOAD][b]];
+    end
+  end
+
   // BANK WRITES
-  // Drop the write in its done cycle. A repeated write would return a second done that the bank's next
-  // write could take as its own.
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      edit_wr_en[k] = edit_owner_valid_q[k] & ~edit_wr_done[k];
-      pay_wr_en[k] = pay_owner_valid_q[k] & ~pay_wr_done[k];
-      edit_wr_addr[k] = '0;
-      edit_wr_data[k] = '0;
-      pay_wr_addr[k] = '0;
-      pay_wr_data[k] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        edit_wr_addr[k] = edit_wr_addr[k] | ({6{edit_owner_q[k][e]}} & entry_context[e]);
-        edit_wr_data[k] = edit_wr_data[k] | ({28{edit_owner_q[k][e]}} & entry_edit[e]);
-        pay_wr_addr[k] = pay_wr_addr[k] | ({6{pay_owner_q[k][e]}} & entry_context[e]);
-        pay_wr_data[k] = pay_wr_data[k] | ({256{pay_owner_q[k][e]}} & entry_data[e]);
-      end
+      edit_wr_en[k] = bank_valid_q[EDIT][k];
+      edit_wr_addr[k] = edit_bus_addr[bank_bus_q[EDIT][k]];
+      edit_wr_data[k] = {8'd0, edit_bus_data[bank_bus_q[EDIT][k]]};
+      pay_wr_en[k] = bank_valid_q[PAYLOAD][k];
+      pay_wr_addr[k] = pay_bus_addr[bank_bus_q[PAYLOAD][k]];
+      pay_wr_data[k] = pay_bus_data[bank_bus_q[PAYLOAD][k]];
     end
   end
 
   // COMMIT ADMISSION
   logic [ENTRIES-1:0] commit_match;
+  logic [3:0]         commit_count;
   logic               commit_busy;
   logic               commit_clear;
   logic               commit_fast;
@@ -282,7 +319,8 @@ module prw_cmd_intake (
   // An entry retiring now had its edit write taken before the read that the commit uses, because a read
   // blocks every edit bank, so it does not hold the commit back. The fast path also needs the context
   // free in the handshake cycle.
-  assign commit_busy = busy_q[commit_context_q];
+  assign commit_count = context_state_q[commit_context_q];
+  assign commit_busy = commit_count[3] & commit_count[0];
   assign commit_clear = ~(|(commit_match & ~(ENTRIES'(pop) << head_index))) & ~commit_busy;
   assign commit_fast = commit_fresh_q & ~(release_q & release_context_q == commit_context_q);
   assign commit_proceed = commit_valid_q & commit_clear;
@@ -311,12 +349,10 @@ module prw_cmd_intake (
       cmd_ready_q <= 1'b1;
       commit_ready_q <= 1'b0;
       entry_after_q <= '0;
-      edit_pending_q <= '0;
-      pay_pending_q <= '0;
-      edit_owner_valid_q <= '0;
-      pay_owner_valid_q <= '0;
-      busy_q <= '0;
-      slot_count_q <= '0;
+      pending_q <= '0;
+      present_q <= '0;
+      sent_q <= '0;
+      bank_valid_q <= '0;
       commit_valid_q <= 1'b0;
       commit_fresh_q <= 1'b0;
       in_flight_q <= '0;
@@ -338,24 +374,10 @@ module prw_cmd_intake (
         end
       end
 
-      edit_pending_q <= edit_pending_next;
-      pay_pending_q <= pay_pending_next;
-      edit_owner_valid_q <= edit_owner_valid_next;
-      pay_owner_valid_q <= pay_owner_valid_next;
-
-      if (ctx_release) begin
-        busy_q[ctx_release_context] <= 1'b0;
-      end
-      if (commit_proceed) begin
-        busy_q[commit_context_q] <= 1'b1;
-      end
-
-      if (process_assign) begin
-        slot_count_q[process_context] <= process_count + 4'd1;
-      end
-      if (commit_proceed) begin
-        slot_count_q[commit_context_q] <= '0;
-      end
+      pending_q <= pending_next;
+      present_q <= present_next;
+      sent_q <= present_q;
+      bank_valid_q <= bank_valid_next;
 
       commit_valid_q <= commit_valid_next;
       commit_fresh_q <= commit_take;
@@ -363,6 +385,22 @@ module prw_cmd_intake (
       release_q <= ctx_release;
       sort_wait_q <= commit_reread;
       sort_valid_q <= (commit_proceed & commit_fast) | sort_wait_q;
+    end
+  end
+
+  // CONTEXT STATE UPDATE
+  // A release always names a busy context, so it clears the state without looking at it.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 64; c++) begin
+      if (!rst_n) begin
+        context_state_q[c] <= '0;
+      end else if (commit_proceed & (commit_context_q == 6'(c))) begin
+        context_state_q[c] <= BUSY;
+      end else if (ctx_release & (ctx_release_context == 6'(c))) begin
+        context_state_q[c] <= '0;
+      end else if (process_assign & (process_context == 6'(c))) begin
+        context_state_q[c] <= process_count + 4'd1;
+      end
     end
   end
 
@@ -375,8 +413,8 @@ module prw_cmd_intake (
 
   always_ff @(posedge clk) begin
     entry_slot_q <= entry_slot_next;
-    edit_owner_q <= edit_owner_next;
-    pay_owner_q <= pay_owner_next;
+    bus_entry_q <= bus_entry_next;
+    bank_bus_q <= bank_bus_next;
     release_context_q <= ctx_release_context;
 
     if (commit_take) begin
@@ -390,7 +428,7 @@ module prw_cmd_intake (
       sort_context_q <= commit_context_q;
       sort_handle_q <= commit_handle_q;
       sort_length_q <= commit_length_q;
-      sort_count_q <= slot_count_q[commit_context_q];
+      sort_count_q <= commit_count;
       sort_slot_q <= commit_slot_q;
     end
   end
