@@ -312,9 +312,12 @@ The latency of a commit is the number of cycles from its commit handshake
 (cycle 0) to the first cycle in which `out_valid` is high for its first
 word. It must be at most 16 when no other commit is in the PRW,
 `out_ready` is high, the packet buffer answers at its fastest (with the
-request high in cycle `q`, beat `w` is valid in cycle `q+2+w`), and the
-first output word holds no original byte past byte 127. The PRW raises
-the request in cycle 1 when it holds a request credit.
+request high in cycle `q`, beat `w` is valid in cycle `q+2+w`), the
+first output word holds no original byte past byte 127, and the commit's
+commands were accepted at least eight cycles before it. The PRW raises
+the request in cycle 1 when it holds a request credit. A commit that
+follows its last command more closely waits until that command is
+written to its edit-list bank, which adds up to three cycles.
 
 The throughput target assumes that the packet buffer sends a waiting
 beat within three cycles of the return credit that allows it.

@@ -1,0 +1,689 @@
+// Segment planner that lists each commit's segments and issues them with their reads.
+module prw_planner #(
+  parameter int LANES = 2,
+  parameter int DEPTH = 3
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // SORTER FIRST STAGE
+  input  logic                   first_valid,
+  input  logic [5:0]             first_context,
+  input  logic [19:0]            first_handle,
+  input  logic [4:0]             first_slot,
+  input  logic [8:0]             first_length,
+  input  logic [7:0]             first_payload,
+
+  // SORTER SECOND STAGE
+  input  logic                   cut_valid,
+  input  logic [8:0]             cut_length,
+  input  logic [17:0][8:0]       cut_point,
+  input  logic [17:0][17:0]      cut_less,
+  input  logic [17:0]            cut_first,
+  input  logic [17:0]            cut_break,
+  input  logic [17:0][4:0]       cut_rank,
+  input  logic [16:0]            cut_run,
+  input  logic [16:0]            cut_cover,
+  input  logic [16:0][2:0]       cut_cover_slot,
+  input  logic [17:0]            cut_deleted,
+  input  logic [17:0]            cut_deleted_before,
+  input  logic [16:0][4:0]       cut_run_order,
+  input  logic [7:0]             cut_insert,
+  input  logic [7:0][4:0]        cut_insert_order,
+  input  logic [7:0][5:0]        cut_edit_length,
+  input  logic [8:0]             cut_insert_bytes,
+  input  logic [4:0]             cut_candidates,
+
+  // STAGING
+  input  logic [31:0][3:0]       staged,
+  output logic [1:0]             stage_rd_en,
+  output logic [1:0][5:0]        stage_rd_addr,
+  output logic                   slot_release,
+  output logic [4:0]             slot_release_slot,
+
+  // PAYLOAD BANKS
+  output logic [7:0]             pay_rd_en,
+  output logic [7:0][5:0]        pay_rd_addr,
+
+  // INTAKE
+  output logic                   plan_retire,
+  output logic                   ctx_release,
+  output logic [5:0]             ctx_release_context,
+
+  // OUTPUT FIFO
+  output logic                   reserve_valid,
+  output logic [3:0]             reserve_words,
+  input  logic [7:0]             free_words,
+
+  // LANES, ISSUE CYCLE
+  output logic [1:0]             seg_valid,
+  output logic [1:0]             seg_copy,
+  output logic [1:0]             seg_odd,
+  output logic [1:0][2:0]        seg_bank,
+  output logic [1:0][5:0]        seg_shift,
+  output logic [1:0][5:0]        seg_start,
+  output logic [1:0][5:0]        seg_dest,
+  output logic [1:0][6:0]        seg_length,
+  output logic [1:0][5:0]        seg_word,
+
+  // PACKER, ISSUE CYCLE
+  output logic                   pack_valid,
+  output logic [1:0]             pack_complete,
+  output logic                   pack_end,
+  output logic [6:0]             pack_bytes,
+  output logic [19:0]            pack_handle
+);
+
+  localparam int ENTRIES = DEPTH;
+  localparam int STARTS = 17;
+  localparam int SLOTS = 8;
+  localparam int CANDS = STARTS + SLOTS;
+
+  typedef struct packed {
+    logic       valid;
+    logic       copy;
+    logic [4:0] order;
+    logic [1:0] extra;     // pieces after the first
+    logic [7:0] source;    // head byte, or {slot, payload byte}
+    logic [6:0] length;    // length of the last piece
+    logic [1:0] last_word;
+  } cand_t;
+
+  function automatic logic [1:0] next_entry(input logic [1:0] entry);
+    next_entry = (entry == 2'(ENTRIES - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // RUN ENDS
+  logic [STARTS-1:0][8:0]  run_end;
+  logic [STARTS-1:0][8:0]  run_bytes;
+  logic [STARTS-1:0][8:0]  run_last;
+  logic [STARTS-1:0]       copy_run;
+  logic [STARTS-1:0][1:0]  run_extra;
+
+  always_comb begin
+    for (int j = 0; j < STARTS; j++) begin
+      run_end[j] = '0;
+      for (int m = 0; m < 18; m++) begin
+        if (cut_break[m] & (cut_rank[m] == cut_rank[j] + 5'd1)) begin
+          run_end[j] = run_end[j] | cut_point[m];
+        end
+      end
+      run_bytes[j] = run_end[j] - cut_point[j];
+      run_last[j] = run_bytes[j] - 9'd1;
+      copy_run[j] = cut_run[j] & ~cut_cover[j];
+      run_extra[j] = copy_run[j] ? run_last[j][7:6] : 2'd0;
+    end
+  end
+
+  // CANDIDATE TABLE
+  // Runs take places 0 to 16 and inserts 17 to 24. A copy run holds all its 64-byte pieces.
+  cand_t [CANDS-1:0]       build_cand;
+  logic [4:0]              build_segments;
+  logic [7:0]              build_payload;
+
+  logic [1:0]              extra_before;
+
+  always_comb begin
+    build_segments = cut_candidates;
+    build_payload = cut_insert;
+    for (int j = 0; j < STARTS; j++) begin
+      build_segments = build_segments + 5'(run_extra[j]);
+      if (cut_run[j] & cut_cover[j]) begin
+        build_payload[cut_cover_slot[j]] = 1'b1;
+      end
+    end
+    for (int j = 0; j < STARTS; j++) begin
+      build_cand[j].valid = cut_run[j];
+      build_cand[j].copy = copy_run[j];
+      // all extra pieces of a plan add up to 3 at most, so two bits hold the sum
+      extra_before = '0;
+      for (int m = 0; m < STARTS; m++) begin
+        if (cut_less[m][j]) begin
+          extra_before = extra_before + run_extra[m];
+        end
+      end
+      build_cand[j].order = cut_run_order[j] + 5'(extra_before);
+      build_cand[j].extra = run_extra[j];
+      if (copy_run[j]) begin
+        build_cand[j].source = cut_point[j][7:0];
+        build_cand[j].length = {1'b0, run_last[j][5:0]} + 7'd1;
+      end else begin
+        build_cand[j].source = {cut_cover_slot[j], 5'(cut_point[j] - cut_point[1+cut_cover_slot[j]])};
+        build_cand[j].length = run_bytes[j][6:0];
+      end
+      build_cand[j].last_word = 2'((run_end[j] - 9'd1) >> 6);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      build_cand[STARTS+k].valid = cut_insert[k];
+      build_cand[STARTS+k].copy = 1'b0;
+      extra_before = '0;
+      for (int m = 0; m < STARTS; m++) begin
+        if (cut_less[m][1+k]) begin
+          extra_before = extra_before + run_extra[m];
+        end
+      end
+      build_cand[STARTS+k].order = cut_insert_order[k] + 5'(extra_before);
+      build_cand[STARTS+k].extra = 2'd0;
+      build_cand[STARTS+k].source = {3'(k), 5'd0};
+      build_cand[STARTS+k].length = {1'b0, cut_edit_length[k]};
+      build_cand[STARTS+k].last_word = 2'd0;
+    end
+  end
+
+  // OUTPUT LENGTH
+  // Deleted bytes telescope over the cut points. Each point adds itself when the byte before it is
+  // deleted and subtracts itself when the byte at it is deleted.
+  logic [9:0]              deleted_added;
+  logic [9:0]              deleted_removed;
+  logic [9:0]              out_length;
+  logic [3:0]              build_words;
+  logic [6:0]              build_bytes;
+
+  always_comb begin
+    deleted_added = cut_deleted_before[17] ? {1'b0, cut_length} : 10'd0;
+    deleted_removed = '0;
+    for (int j = 0; j < STARTS; j++) begin
+      if (cut_first[j] & cut_deleted_before[j]) begin
+        deleted_added = deleted_added + {1'b0, cut_point[j]};
+      end
+      if (cut_first[j] & cut_deleted[j]) begin
+        deleted_removed = deleted_removed + {1'b0, cut_point[j]};
+      end
+    end
+    out_length = {1'b0, cut_length} + {1'b0, cut_insert_bytes} - deleted_added + deleted_removed;
+    if (out_length == '0) begin
+      build_words = 4'd1;
+    end else begin
+      build_words = 4'((out_length + 10'd63) >> 6);
+    end
+    build_bytes = 7'(out_length - {build_words - 4'd1, 6'd0});
+  end
+
+  // COMMIT ENTRIES
+  logic [1:0]              head_q;
+  logic [1:0]              tail_q;
+  logic [1:0]              build_entry_q;
+  logic [ENTRIES-1:0]      entry_valid_q;
+  logic [ENTRIES-1:0]      entry_built_q;
+  logic [ENTRIES-1:0]      entry_released_q;
+  logic [ENTRIES-1:0][7:0] entry_pending_q;
+  logic [ENTRIES-1:0][1:0][1:0] entry_next_read_q;
+  logic [ENTRIES-1:0][4:0] entry_slot_q;
+  logic [ENTRIES-1:0][5:0] entry_context_q;
+  logic [ENTRIES-1:0][19:0] entry_handle_q;
+  logic [ENTRIES-1:0][2:0] entry_head_words_q;
+  logic [ENTRIES-1:0][4:0] entry_segments_q;
+  logic [ENTRIES-1:0][3:0] entry_words_q;
+  logic [ENTRIES-1:0][6:0] entry_bytes_q;
+  cand_t [ENTRIES-1:0][CANDS-1:0] table_q;
+
+  logic [ENTRIES-1:0][1:0] age_entry;
+
+  always_comb begin
+    logic [1:0] entry;
+    entry = head_q;
+    for (int a = 0; a < ENTRIES; a++) begin
+      age_entry[a] = entry;
+      entry = next_entry(entry);
+    end
+  end
+
+  // ISSUE STATE
+  logic [4:0]              ptr_q;
+  logic [9:0]              acc_q;
+  logic [5:0]              word_base_q;
+  logic                    reserved_q;
+  logic [5:0]              complete_now_q;
+  logic [5:0]              complete_next_q;
+  logic [5:0]              drained_q;
+
+  // HEAD TABLE
+  cand_t [CANDS-1:0]       head_cand;
+  logic                    head_ready;
+  logic [4:0]              head_segments;
+  logic [3:0]              head_words;
+
+  always_comb begin
+    head_cand = table_q[head_q];
+    head_ready = entry_valid_q[head_q] & entry_built_q[head_q];
+    head_segments = entry_segments_q[head_q];
+    head_words = entry_words_q[head_q];
+  end
+
+  // SEGMENT SELECT
+  // Segment number s belongs to the candidate whose pieces order to order+extra cover it.
+  logic [2:0][4:0]         seg_number;
+  logic [2:0]              sel_found;
+  logic [2:0]              sel_copy;
+  logic [2:0][7:0]         sel_source;
+  logic [2:0][6:0]         sel_length;
+  logic [2:0][1:0]         sel_extra;
+  logic [2:0][1:0]         sel_piece;
+  logic [2:0][3:0]         need_words;
+  logic [2:0][7:0]         need_payload;
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      seg_number[s] = ptr_q + 5'(s);
+      sel_found[s] = 1'b0;
+      sel_copy[s] = 1'b0;
+      sel_source[s] = '0;
+      sel_length[s] = '0;
+      sel_extra[s] = '0;
+      sel_piece[s] = '0;
+      need_words[s] = '0;
+      need_payload[s] = '0;
+      for (int j = 0; j < CANDS; j++) begin
+        logic [5:0] distance;
+        logic [1:0] first_word;
+        distance = {1'b0, seg_number[s]} - {1'b0, head_cand[j].order};
+        first_word = head_cand[j].source[7:6] + (distance[5] ? 2'd0 : distance[1:0]);
+        if (head_cand[j].valid & ~distance[5] & (distance[4:2] == '0) & (distance[1:0] <= head_cand[j].extra)) begin
+          sel_found[s] = 1'b1;
+          sel_copy[s] = sel_copy[s] | head_cand[j].copy;
+          sel_source[s] = sel_source[s] | head_cand[j].source;
+          sel_length[s] = sel_length[s] | head_cand[j].length;
+          sel_extra[s] = sel_extra[s] | head_cand[j].extra;
+          sel_piece[s] = sel_piece[s] | distance[1:0];
+        end
+        // words and payload banks that segments from s onwards still read
+        if (head_cand[j].valid & head_cand[j].copy & (distance[5] | ((distance[4:2] == '0) & (distance[1:0] <= head_cand[j].extra)))) begin
+          for (int w = 0; w < 4; w++) begin
+            if ((2'(w) >= first_word) & (2'(w) <= head_cand[j].last_word)) begin
+              need_words[s][w] = 1'b1;
+            end
+          end
+        end
+        if (head_cand[j].valid & ~head_cand[j].copy & (distance[5] | (distance == '0))) begin
+          need_payload[s][head_cand[j].source[7:5]] = 1'b1;
+        end
+      end
+      if (!head_ready) begin
+        need_words[s] = '1;
+        need_payload[s] = '1;
+      end
+    end
+  end
+
+  // HELD WORDS
+  logic [1:0]              bank_valid_q;
+  logic [1:0][1:0]         bank_entry_q;
+  logic [1:0][1:0]         bank_word_q;
+  logic [7:0]              pay_valid_q;
+  logic [7:0][1:0]         pay_entry_q;
+
+  function automatic logic word_held(input logic [1:0] word, input logic [1:0] entry, input logic [1:0] valid,
+                                     input logic [1:0][1:0] owner, input logic [1:0][1:0] held);
+    word_held = valid[word[0]] & (owner[word[0]] == entry) & (held[word[0]] == word);
+  endfunction
+
+  // PAIR DECISION
+  logic [1:0]              lane_null;
+  logic [1:0][1:0]         lane_piece_word;
+  logic [1:0][7:0]         lane_start;
+  logic [1:0][6:0]         lane_length;
+  logic [1:0][8:0]         lane_last_byte;
+  logic [1:0]              lane_held;
+  logic [1:0][9:0]         lane_end;
+  logic [1:0][5:0]         lane_top_word;
+  logic [1:0]              lane_room;
+  logic [5:0]              drained_now;
+  logic [5:0]              drained_merge;
+  logic [5:0]              complete_gap;
+  logic                    reserve_ok;
+  logic                    has_second;
+  logic                    issue_first;
+  logic                    issue_second;
+  logic                    last_issue;
+  logic [4:0]              ptr_next;
+  logic [9:0]              acc_next;
+  logic [1:0]              complete_count;
+
+  // The ring must have drained word X-4 by the merge cycle of a segment that touches word X.
+  assign drained_now = (complete_now_q != drained_q) ? drained_q + 6'd1 : drained_q;
+  assign complete_gap = complete_next_q - drained_now;
+  assign drained_merge = (complete_gap >= 6'd2) ? drained_now + 6'd2 : complete_next_q;
+
+  // A reservation made last cycle is not in free_words yet, and it may also fill the FIFO's head
+  // count, which free_words shows only as zero, so no commit reserves right behind another.
+  assign reserve_ok = reserved_q | (~reserve_valid & (free_words >= {4'd0, head_words}));
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_null[l] = (l == 0) & (head_segments == '0);
+      lane_piece_word[l] = sel_source[l][7:6] + sel_piece[l];
+      lane_start[l] = {lane_piece_word[l], sel_source[l][5:0]};
+      if (lane_null[l]) begin
+        lane_length[l] = '0;
+      end else if (sel_copy[l] & (sel_piece[l] != sel_extra[l])) begin
+        lane_length[l] = 7'd64;
+      end else begin
+        lane_length[l] = sel_length[l];
+      end
+      lane_last_byte[l] = {1'b0, lane_start[l]} + {2'b0, lane_length[l]} - 9'd1;
+      if (lane_null[l]) begin
+        lane_held[l] = 1'b1;
+      end else if (sel_copy[l]) begin
+        lane_held[l] = word_held(lane_start[l][7:6], head_q, bank_valid_q, bank_entry_q, bank_word_q) &
+                       word_held(lane_last_byte[l][7:6], head_q, bank_valid_q, bank_entry_q, bank_word_q);
+      end else begin
+        lane_held[l] = pay_valid_q[sel_source[l][7:5]] & (pay_entry_q[sel_source[l][7:5]] == head_q);
+      end
+    end
+    lane_end[0] = acc_q + {3'd0, lane_length[0]};
+    lane_end[1] = lane_end[0] + {3'd0, lane_length[1]};
+    for (int l = 0; l < 2; l++) begin
+      if (lane_end[l] == '0) begin
+        lane_top_word[l] = word_base_q;
+      end else begin
+        lane_top_word[l] = word_base_q + 6'((lane_end[l] - 10'd1) >> 6);
+      end
+      lane_room[l] = (lane_top_word[l] - drained_merge) < 6'd4;
+    end
+  end
+
+  assign has_second = (LANES > 1) & ({1'b0, ptr_q} + 6'd1 < {1'b0, head_segments});
+  assign issue_first = head_ready & reserve_ok & lane_held[0] & lane_room[0];
+  assign issue_second = issue_first & has_second & sel_found[1] & lane_held[1] & lane_room[1];
+
+  always_comb begin
+    if (issue_second) begin
+      last_issue = {1'b0, ptr_q} + 6'd2 >= {1'b0, head_segments};
+      ptr_next = ptr_q + 5'd2;
+      acc_next = lane_end[1];
+    end else if (issue_first) begin
+      last_issue = {1'b0, ptr_q} + 6'd1 >= {1'b0, head_segments};
+      ptr_next = ptr_q + 5'd1;
+      acc_next = lane_end[0];
+    end else begin
+      last_issue = 1'b0;
+      ptr_next = ptr_q;
+      acc_next = acc_q;
+    end
+    if (last_issue) begin
+      complete_count = 2'(head_words - 4'(acc_q >> 6));
+    end else begin
+      complete_count = 2'(4'(acc_next >> 6) - 4'(acc_q >> 6));
+    end
+  end
+
+  // LANE OUTPUTS
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      logic [9:0] dest;
+      dest = (l == 0) ? acc_q : lane_end[0];
+      seg_valid[l] = (l == 0) ? issue_first : issue_second;
+      seg_copy[l] = sel_copy[l] & ~lane_null[l];
+      seg_odd[l] = lane_start[l][6];
+      seg_bank[l] = sel_source[l][7:5];
+      seg_start[l] = sel_copy[l] ? lane_start[l][5:0] : {1'b0, sel_source[l][4:0]};
+      seg_dest[l] = dest[5:0];
+      seg_shift[l] = seg_start[l] - seg_dest[l];
+      seg_length[l] = lane_length[l];
+      seg_word[l] = word_base_q + 6'(dest >> 6);
+    end
+  end
+
+  assign pack_valid = issue_first;
+  assign pack_complete = complete_count;
+  assign pack_end = last_issue;
+  assign pack_bytes = entry_bytes_q[head_q];
+  assign pack_handle = entry_handle_q[head_q];
+
+  // STILL NEEDED AFTER THIS CYCLE
+  logic [3:0]              need_words_next;
+  logic [7:0]              need_payload_next;
+
+  always_comb begin
+    if (issue_second) begin
+      need_words_next = need_words[2];
+      need_payload_next = need_payload[2];
+    end else if (issue_first) begin
+      need_words_next = need_words[1];
+      need_payload_next = need_payload[1];
+    end else begin
+      need_words_next = need_words[0];
+      need_payload_next = need_payload[0];
+    end
+  end
+
+  // STAGING READS
+  // A bank is read for the oldest commit that still has a word there, once the word is staged and the
+  // word the bank holds has no later user (a read now changes the output only in two cycles).
+  logic [1:0]              stage_target;
+  logic [1:0][1:0]         stage_target_entry;
+  logic [1:0][1:0]         stage_target_word;
+  logic [1:0]              stage_bank_free;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      stage_target[b] = 1'b0;
+      stage_target_entry[b] = '0;
+      stage_target_word[b] = '0;
+      for (int a = ENTRIES - 1; a >= 0; a--) begin
+        logic [1:0] entry;
+        logic [2:0] word;
+        entry = age_entry[a];
+        word = 3'(b) + {entry_next_read_q[entry][b], 1'b0};
+        if (entry_valid_q[entry] & (word < entry_head_words_q[entry])) begin
+          stage_target[b] = 1'b1;
+          stage_target_entry[b] = entry;
+          stage_target_word[b] = word[1:0];
+        end
+      end
+      stage_bank_free[b] = ~bank_valid_q[b] | ((bank_entry_q[b] == head_q) & ~need_words_next[bank_word_q[b]]);
+      stage_rd_en[b] = stage_target[b] & stage_bank_free[b] &
+                       staged[entry_slot_q[stage_target_entry[b]]][stage_target_word[b]];
+      stage_rd_addr[b] = {entry_slot_q[stage_target_entry[b]], stage_target_word[b][1]};
+    end
+  end
+
+  // PAYLOAD READS
+  logic [7:0]              pay_target;
+  logic [7:0][1:0]         pay_target_entry;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      pay_target[k] = 1'b0;
+      pay_target_entry[k] = '0;
+      for (int a = ENTRIES - 1; a >= 0; a--) begin
+        if (entry_valid_q[age_entry[a]] & entry_pending_q[age_entry[a]][k]) begin
+          pay_target[k] = 1'b1;
+          pay_target_entry[k] = age_entry[a];
+        end
+      end
+      pay_rd_en[k] = pay_target[k] & (~pay_valid_q[k] | ((pay_entry_q[k] == head_q) & ~need_payload_next[k]));
+      pay_rd_addr[k] = entry_context_q[pay_target_entry[k]];
+    end
+  end
+
+  // CONTEXT RELEASE
+  logic                    release_found;
+  logic [1:0]              release_entry;
+
+  always_comb begin
+    release_found = 1'b0;
+    release_entry = '0;
+    for (int a = ENTRIES - 1; a >= 0; a--) begin
+      if (entry_valid_q[age_entry[a]] & ~entry_released_q[age_entry[a]] & (entry_pending_q[age_entry[a]] == '0)) begin
+        release_found = 1'b1;
+        release_entry = age_entry[a];
+      end
+    end
+  end
+
+  // ENTRY STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      build_entry_q <= '0;
+      entry_valid_q <= '0;
+      entry_built_q <= '0;
+      entry_released_q <= '0;
+      entry_pending_q <= '0;
+      entry_next_read_q <= '0;
+      bank_valid_q <= '0;
+      pay_valid_q <= '0;
+      ptr_q <= '0;
+      acc_q <= '0;
+      word_base_q <= '0;
+      reserved_q <= 1'b0;
+      complete_now_q <= '0;
+      complete_next_q <= '0;
+      drained_q <= '0;
+      reserve_valid <= 1'b0;
+      plan_retire <= 1'b0;
+      slot_release <= 1'b0;
+      ctx_release <= 1'b0;
+    end else begin
+      // allocation in cycle 3
+      if (first_valid) begin
+        entry_valid_q[tail_q] <= 1'b1;
+        entry_built_q[tail_q] <= 1'b0;
+        entry_released_q[tail_q] <= 1'b0;
+        entry_pending_q[tail_q] <= first_payload;
+        entry_next_read_q[tail_q] <= '0;
+        build_entry_q <= tail_q;
+        tail_q <= next_entry(tail_q);
+      end
+
+      // plan built in cycle 4
+      if (cut_valid) begin
+        entry_built_q[build_entry_q] <= 1'b1;
+      end
+
+      // reads
+      for (int b = 0; b < 2; b++) begin
+        if (stage_rd_en[b]) begin
+          bank_valid_q[b] <= 1'b1;
+          bank_entry_q[b] <= stage_target_entry[b];
+          bank_word_q[b] <= stage_target_word[b];
+          entry_next_read_q[stage_target_entry[b]][b] <= entry_next_read_q[stage_target_entry[b]][b] + 2'd1;
+        end
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          if ((pay_rd_en[k] & (pay_target_entry[k] == 2'(e))) | (cut_valid & (build_entry_q == 2'(e)) & ~build_payload[k])) begin
+            entry_pending_q[e][k] <= 1'b0;
+          end
+        end
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        if (pay_rd_en[k]) begin
+          pay_valid_q[k] <= 1'b1;
+          pay_entry_q[k] <= pay_target_entry[k];
+        end
+      end
+
+      // context release
+      ctx_release <= release_found;
+      if (release_found) begin
+        entry_released_q[release_entry] <= 1'b1;
+        ctx_release_context <= entry_context_q[release_entry];
+      end
+
+      // issue
+      ptr_q <= ptr_next;
+      acc_q <= acc_next;
+      complete_now_q <= complete_next_q;
+      complete_next_q <= complete_next_q + (issue_first ? 6'(complete_count) : 6'd0);
+      drained_q <= drained_now;
+      reserve_valid <= issue_first & ~reserved_q;
+      reserve_words <= head_words;
+      reserved_q <= (reserved_q | issue_first) & ~last_issue;
+
+      // retire
+      plan_retire <= last_issue;
+      slot_release <= last_issue;
+      slot_release_slot <= entry_slot_q[head_q];
+      if (last_issue) begin
+        entry_valid_q[head_q] <= 1'b0;
+        head_q <= next_entry(head_q);
+        ptr_q <= '0;
+        acc_q <= '0;
+        word_base_q <= word_base_q + 6'(head_words);
+        // a word still held for the retiring commit must not look held to the next user of its entry
+        for (int b = 0; b < 2; b++) begin
+          if ((stage_rd_en[b] ? stage_target_entry[b] : bank_entry_q[b]) == head_q) begin
+            bank_valid_q[b] <= 1'b0;
+          end
+        end
+        for (int k = 0; k < SLOTS; k++) begin
+          if ((pay_rd_en[k] ? pay_target_entry[k] : pay_entry_q[k]) == head_q) begin
+            pay_valid_q[k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ENTRY DATA
+  always_ff @(posedge clk) begin
+    if (first_valid) begin
+      entry_slot_q[tail_q] <= first_slot;
+      entry_context_q[tail_q] <= first_context;
+      entry_handle_q[tail_q] <= first_handle;
+      entry_head_words_q[tail_q] <= 3'(({1'b0, first_length} + 10'd63) >> 6);
+    end
+  end
+
+  // PLAN TABLES
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_table
+    logic                   table_gclk;
+    cand_t [CANDS-1:0]      cand_q;
+    logic [4:0]             segments_q;
+    logic [3:0]             words_q;
+    logic [6:0]             bytes_q;
+
+    prw_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (cut_valid & (build_entry_q == 2'(e))),
+      .scan_en (scan_en),
+      .gclk    (table_gclk)
+    );
+
+    always_ff @(posedge table_gclk) begin
+      cand_q <= build_cand;
+      segments_q <= build_segments;
+      words_q <= build_words;
+      bytes_q <= build_bytes;
+    end
+
+    assign table_q[e] = cand_q;
+    assign entry_segments_q[e] = segments_q;
+    assign entry_words_q[e] = words_q;
+    assign entry_bytes_q[e] = bytes_q;
+  end
+
+  // CHECKS
+  logic [1:0][1:0] check_low;
+  logic [1:0][1:0] check_high;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      check_low[l] = lane_start[l][7:6];
+      check_high[l] = lane_last_byte[l][7:6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // where the two copies of a pair share a staging bank they read the same word
+      if (issue_second & seg_copy[0] & seg_copy[1]) begin
+        for (int a = 0; a < 2; a++) begin
+          for (int c = 0; c < 2; c++) begin
+            if ((a == 0 ? check_low[0][0] : check_high[0][0]) == (c == 0 ? check_low[1][0] : check_high[1][0])) begin
+              assert ((a == 0 ? check_low[0] : check_high[0]) == (c == 0 ? check_low[1] : check_high[1]));
+            end
+          end
+        end
+      end
+      if (first_valid) begin
+        assert (!entry_valid_q[tail_q] || (last_issue && head_q == tail_q));
+      end
+    end
+  end
+
+endmodule
