@@ -1,0 +1,34 @@
+# FLOW
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(CURDIR)/build/flow
+NUM_CORES = 6
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place flow check-floorplan place-image clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+flow: place check-floorplan place-image
+
+check-floorplan:
+	PLACED_ODB=$(WORK_HOME)/results/asap7/prw/base/3_place.odb \
+	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+place-image:
+	PLACED_ODB=$(WORK_HOME)/results/asap7/prw/base/3_place.odb PLACE_IMAGE=$(WORK_HOME)/place.png \
+	  FLOW_SCRIPTS=$(CURDIR)/flow xvfb-run -a openroad -no_init -exit flow/place_image.tcl
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,82 @@
+export DESIGN_NAME = prw
+export DESIGN_NICKNAME = prw
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+# SYNTHESIS
+# The RTL file list is design.json's.
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/prw.sdc
+export PRW_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Synthesis maps at the slow corner, which sets the clock. The stock adder map (FAx1, HAxp5) is slow there.
+# LVT comes first, for flops and the tree. RVT is loaded too, for the clock gates in the RTL and the port
+# drivers in the SDC.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The core holds the macros and the expected placed cells at 56% utilization, 1.6 times as wide as high.
+# Scan flops, taps and placement buffering added 29% to the synthesized cell area in the first run.
+MACRO_AREA = 25600
+TARGET_UTILIZATION = 0.56
+ASPECT = 1.6
+PLACED_GROWTH = 1.3
+CORE_MARGIN_UM = 2.16
+# Before the first synthesis the plan's estimate of 9,000 um2 stands in.
+SYNTH_CELL_AREA = $(shell awk -f $(FLOW_SCRIPTS)/cell_area.awk $(REPORTS_DIR)/synth_stat.txt 2>/dev/null || echo 9000)
+CORE_SIZE = $(shell awk -v cells=$(SYNTH_CELL_AREA) -v macros=$(MACRO_AREA) -v util=$(TARGET_UTILIZATION) \
+  -v growth=$(PLACED_GROWTH) -v aspect=$(ASPECT) -v margin=$(CORE_MARGIN_UM) -f $(FLOW_SCRIPTS)/core_size.awk)
+export CORE_AREA = $(wordlist 1,4,$(CORE_SIZE))
+export DIE_AREA = $(wordlist 5,8,$(CORE_SIZE))
+
+# Sizing against wire-load estimates at the floorplan cannot close paths that miss by most of a cycle, so
+# the synthesis buffers are taken out instead and placement buffers from real distances.
+export REMOVE_ABC_BUFFERS = 1
+
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+# Port delays follow the built tree, so the SDC is read again after CTS and timing is repaired there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# The SRAM inputs need 50 ps of hold at every corner. A 10 ps margin leaves room for a tighter hold
+# uncertainty later without new delay cells at the frozen macros.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+# The stock metrics report takes minutes a stage at this size. Timing is reported on its own instead.
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl

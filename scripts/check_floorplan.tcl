@@ -1,0 +1,249 @@
+# Usage: openroad -no_init -exit scripts/check_floorplan.tcl, with PLACED_ODB naming a placed database
+# (default build/flow/results/asap7/prw/base/3_place.odb) and FLOW_CONFIG the flow settings.
+
+set odb_file build/flow/results/asap7/prw/base/3_place.odb
+if {[info exists ::env(PLACED_ODB)]} {
+  set odb_file $::env(PLACED_ODB)
+}
+set config_file flow/config.mk
+if {[info exists ::env(FLOW_CONFIG)]} {
+  set config_file $::env(FLOW_CONFIG)
+}
+set netlist_file [file join [file dirname $odb_file] 1_2_yosys.v]
+read_db $odb_file
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# OUTLINE AND UTILIZATION
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - 1.6) > 0.02} {
+  fail "core aspect ratio [format %.3f $aspect], expected 1.6"
+} else {
+  pass "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um, aspect [format %.3f $aspect]"
+}
+
+set macros {}
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set used [expr {$used + $area}]
+  } elseif {[$master isCore] || [$master getType] eq "CORE_WELLTAP"} {
+    set used [expr {$used + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $used / $core_area}]
+if {$utilization < 50.0 || $utilization > 60.0} {
+  fail "utilization [format %.1f $utilization]%, expected 56% within 50 to 60"
+} else {
+  pass "utilization [format %.1f $utilization]% (cells, taps and macros over the core)"
+}
+
+# MACROS
+# Payload slots 0 to 3 and edit-list banks 0 to 3 face east, every other macro faces west. The pins
+# are on the master's x = 0 edge, so R0 puts them west and MY east.
+if {[llength $macros] != 24} {
+  fail "[llength $macros] macros, expected 24"
+}
+set site_height [[lindex [$block getRows] 0] getSite]
+set row_height [$site_height getHeight]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set halo [expr {round(2.0 * $dbu)}]
+set macro_failures $failures
+foreach inst $macros {
+  set name [string map {\\ ""} [$inst getName]]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {[regexp {g_slot\[([0-3])\]\.} $name]} {
+    set expected MY
+  } else {
+    set expected R0
+  }
+  if {$orient ne $expected} {
+    fail "$name is $orient, its pins must face its channel ($expected)"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], expected fixed"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "$name is off the manufacturing grid"
+  }
+  if {([$box yMin] - [$core yMin]) % $row_height} {
+    fail "$name is off the placement rows"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name is outside the core"
+  }
+}
+if {$failures == $macro_failures} {
+  pass "[llength $macros] macros with pins facing their channels, on grid and rows, inside the core"
+}
+
+# KEEP-OUTS
+# No row may reach into the 2 um halo of a macro.
+set intrusions 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo &&
+        [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
+      incr intrusions
+      if {$intrusions <= 5} {
+        fail "row [$row getName] reaches into the halo of [$inst getName]"
+      }
+    }
+  }
+}
+if {$intrusions == 0} {
+  pass "no row within 2 um of a macro"
+}
+
+# PIN SIDES
+proc pin_side {bterm} {
+  global die
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[$shape xMin] <= [$die xMin]} { return west }
+      if {[$shape xMax] >= [$die xMax]} { return east }
+      if {[$shape yMin] <= [$die yMin]} { return south }
+      if {[$shape yMax] >= [$die yMax]} { return north }
+    }
+  }
+  return none
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -glob -- $name {
+    cmd_* - commit_* { set expected west }
+    pb_* { set expected north }
+    out_* { set expected east }
+    default { set expected south }
+  }
+  set side [pin_side $bterm]
+  if {$side ne $expected} {
+    incr misplaced
+    if {$misplaced <= 5} {
+      fail "pin $name on the $side edge, expected $expected"
+    }
+  }
+}
+if {$misplaced == 0} {
+  pass "every signal pin on its edge"
+}
+
+# SCAN FLOPS
+# Only the synchronizer flops, found by their source file in the synthesized netlist, stay plain.
+set plain_flops {}
+set netlist [open $netlist_file]
+set source ""
+while {[gets $netlist line] >= 0} {
+  if {[regexp {\(\* src = "([^"]*)"} $line -> source]} {
+    continue
+  }
+  if {[regexp {^\s+(DFF\w+)\s+\\?(\S+)\s+\($} $line -> cell name] && [regexp {(^|/)prw_(reset_)?sync\.sv:} $source]} {
+    dict set plain_flops $name 1
+  }
+  set source ""
+}
+close $netlist
+set scan_count 0
+set plain_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match SDFH* $master]} {
+    incr scan_count
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+      fail "$name has no scan enable"
+    }
+  } elseif {[string match DFFHQx4* $master]} {
+    fail "$name is $master, which has no scan twin"
+  } elseif {[string match DFF* $master]} {
+    if {[dict exists $plain_flops $name]} {
+      incr plain_count
+    } else {
+      fail "$name is a plain $master outside a synchronizer"
+    }
+  }
+}
+if {$scan_count == 0} {
+  fail "no SDFH scan flops"
+} else {
+  pass "$scan_count SDFH scan flops, $plain_count synchronizer flops plain"
+}
+
+# LAYERS
+set config [read [open $config_file]]
+if {![regexp {MAX_ROUTING_LAYER\s*=\s*M7\s} $config] || ![regexp {MIN_ROUTING_LAYER\s*=\s*M[12]\s} $config]} {
+  fail "signal routing must be set to M1 to M7 in $config_file"
+} else {
+  pass "signal routing M1 to M7"
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {[$bterm getSigType] ni {POWER GROUND} && $layer in {M8 M9}} {
+        fail "pin [$bterm getName] on $layer"
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no supply net $net_name"
+    continue
+  }
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        dict set layers [[$shape getTechLayer] getName] 1
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {![dict exists $layers $layer]} {
+      fail "$net_name has no straps on $layer"
+    }
+  }
+  foreach inst $macros {
+    set iterm [$inst findITerm $net_name]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      fail "[$inst getName] $net_name is not on the grid net"
+    }
+  }
+  pass "$net_name on layers [lsort [dict keys $layers]]"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: passed"
