@@ -32,3 +32,37 @@ place-image:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# MODEL AND CASES
+.PHONY: cases model-test
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 model/test_model.py
+
+# FUNCTION
+# A run of signoff empties its --out folder, so every target has its own.
+SIGNOFF = signoff run signoff/prw.toml -j $(NUM_CORES)
+PLACED_ODB = $(WORK_HOME)/results/asap7/prw/base/3_place.odb
+
+.PHONY: bench early
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+early:
+	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS = model-test bench place check-floorplan early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -30,7 +30,10 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=latency", "+test=directed", "+test=random +seed=1",
+                 "+test=errors", "+test=backpressure", "+test=credits", "+test=races",
+                 "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=both_resets"]
   },
   "spec": "doc/interface.rst",
   "model": "model/prw_model.py",

@@ -32,11 +32,12 @@ proc um {value} {
 }
 
 # OUTLINE AND UTILIZATION
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - 1.6) > 0.02} {
-  fail "core aspect ratio [format %.3f $aspect], expected 1.6"
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 1.6) > 0.01} {
+  fail "outline aspect ratio [format %.3f $aspect], expected 1.6"
 } else {
-  pass "core [format %.1f [um [$core dx]]] x [format %.1f [um [$core dy]]] um, aspect [format %.3f $aspect]"
+  pass "outline [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, aspect [format %.3f $aspect]"
 }
 
 set macros {}

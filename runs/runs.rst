@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow on the design as committed then. Slack is
+at SS in `func` (setup) and FF (hold), with OCV and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place 01
+     - detailed placement
+     - -1357
+     - -3013
+     - -17.7
+     - 22% at global placement
+     - not run
+     - 26,151
+     - place_01_first_rtl.rst
