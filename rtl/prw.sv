@@ -365,10 +365,11 @@ module prw #(
   assign pb_rsp_credit = stage_rsp_credit & core_rst_sync_n;
 
   // LANES
-  logic [1:0]            frame_valid;
-  logic [1:0][5:0]       frame_word;
-  logic [1:0][1023:0]    frame_data;
-  logic [1:0][127:0]     frame_mask;
+  logic [1:0]            lane_valid;
+  logic [1:0][5:0]       lane_word;
+  logic [1:0][5:0]       lane_dest;
+  logic [1:0][6:0]       lane_end;
+  logic [1:0][511:0]     lane_data;
 
   for (genvar l = 0; l < PACKER_LANES; l++) begin : g_lane
     prw_rotator u_rotator (
@@ -386,18 +387,20 @@ module prw #(
       .seg_word    (seg_word[l]),
       .stage_data  (bank_data),
       .pay_data    (pay_rd_data),
-      .frame_valid (frame_valid[l]),
-      .frame_word  (frame_word[l]),
-      .frame_data  (frame_data[l]),
-      .frame_mask  (frame_mask[l])
+      .lane_valid  (lane_valid[l]),
+      .lane_word   (lane_word[l]),
+      .lane_dest   (lane_dest[l]),
+      .lane_end    (lane_end[l]),
+      .lane_data   (lane_data[l])
     );
   end
 
   for (genvar l = PACKER_LANES; l < 2; l++) begin : g_idle
-    assign frame_valid[l] = 1'b0;
-    assign frame_word[l] = '0;
-    assign frame_data[l] = '0;
-    assign frame_mask[l] = '0;
+    assign lane_valid[l] = 1'b0;
+    assign lane_word[l] = '0;
+    assign lane_dest[l] = '0;
+    assign lane_end[l] = '0;
+    assign lane_data[l] = '0;
   end
 
   // PACKER
@@ -418,10 +421,11 @@ module prw #(
     .pack_end      (pack_end),
     .pack_bytes    (pack_bytes),
     .pack_handle   (pack_handle),
-    .frame_valid   (frame_valid),
-    .frame_word    (frame_word),
-    .frame_data    (frame_data),
-    .frame_mask    (frame_mask),
+    .lane_valid    (lane_valid),
+    .lane_word     (lane_word),
+    .lane_dest     (lane_dest),
+    .lane_end      (lane_end),
+    .lane_data     (lane_data),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_bytes    (word_bytes),

@@ -1,4 +1,4 @@
-// Lane rotator that places one segment's bytes at its destination in a two-word frame.
+// Lane rotator that turns one segment's bytes to their destination offset in a 64-byte word.
 module prw_rotator (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -19,24 +19,27 @@ module prw_rotator (
   input  logic [1:0][511:0]      stage_data,
   input  logic [7:0][255:0]      pay_data,
 
-  // FRAME, CYCLE AFTER
-  output logic                   frame_valid,
-  output logic [5:0]             frame_word,
-  output logic [1023:0]          frame_data,
-  output logic [127:0]           frame_mask
+  // LANE WORD, CYCLE AFTER
+  output logic                   lane_valid,
+  output logic [5:0]             lane_word,
+  output logic [5:0]             lane_dest,
+  output logic [6:0]             lane_end,
+  output logic [511:0]           lane_data
 );
 
   // CONTROL REGISTERS
-  // Selects are copied once per 64 output bits so that no copy drives more than 64 mux bits.
-  logic                    valid_q;
-  logic [5:0]              word_q;
-  logic [6:0]              low_q;
-  logic [7:0]              high_q;
-  logic [7:0]              split_q;
-  (* keep *) logic [15:0][5:0] shift_q;
-  (* keep *) logic [15:0]      odd_q;
-  (* keep *) logic [7:0]       copy_q;
-  (* keep *) logic [3:0][2:0]  bank_q;
+  // Selects are copied so that no copy drives more than 64 mux bits.
+  logic                        valid_q;
+  logic [5:0]                  word_q;
+  logic [5:0]                  dest_q;
+  logic [6:0]                  length_q;
+  (* keep *) logic [5:0][7:0]  shift_q;
+  logic [5:0]                  start_q;
+  logic                        odd_q;
+  (* keep *) logic [3:0]       copy_q;
+  (* keep *) logic [15:0]      bank0_q;
+  (* keep *) logic [7:0]       bank1_q;
+  (* keep *) logic [3:0]       bank2_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -49,104 +52,121 @@ module prw_rotator (
   always_ff @(posedge clk) begin
     if (seg_valid) begin
       word_q <= seg_word;
-      low_q <= {1'b0, seg_dest};
-      high_q <= {2'b0, seg_dest} + {1'b0, seg_length};
-      split_q <= 8'd64 + {2'b0, seg_dest} - {2'b0, seg_start};
-      for (int c = 0; c < 16; c++) begin
-        shift_q[c] <= seg_shift;
-        odd_q[c] <= seg_odd;
+      dest_q <= seg_dest;
+      length_q <= seg_length;
+      for (int l = 0; l < 6; l++) begin
+        for (int c = 0; c < 8; c++) begin
+          shift_q[l][c] <= seg_shift[l];
+        end
+      end
+      start_q <= seg_start;
+      odd_q <= seg_odd;
+      for (int c = 0; c < 4; c++) begin
+        copy_q[c] <= seg_copy;
+        bank2_q[c] <= seg_bank[2];
       end
       for (int c = 0; c < 8; c++) begin
-        copy_q[c] <= seg_copy;
+        bank1_q[c] <= seg_bank[1];
       end
-      for (int c = 0; c < 4; c++) begin
-        bank_q[c] <= seg_bank;
-      end
-    end
-  end
-
-  // SOURCE SELECT
-  // The window is the first source word and the word after it, and a payload word fills the low half.
-  logic [255:0]            pay_word;
-  logic [1:0][511:0]       window;
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      pay_word[64*c +: 64] = pay_data[bank_q[c]][64*c +: 64];
-    end
-    for (int c = 0; c < 8; c++) begin
-      if (!copy_q[c]) begin
-        window[0][64*c +: 64] = (c < 4) ? pay_word[64*(c%4) +: 64] : 64'd0;
-      end else if (odd_q[c]) begin
-        window[0][64*c +: 64] = stage_data[1][64*c +: 64];
-      end else begin
-        window[0][64*c +: 64] = stage_data[0][64*c +: 64];
-      end
-      if (odd_q[8+c]) begin
-        window[1][64*c +: 64] = stage_data[0][64*c +: 64];
-      end else begin
-        window[1][64*c +: 64] = stage_data[1][64*c +: 64];
+      for (int c = 0; c < 16; c++) begin
+        bank0_q[c] <= seg_bank[0];
       end
     end
   end
 
-  // ROTATE
-  // Both window words turn left by (start - dest) mod 64, so byte j of either comes from byte j + shift.
-  logic [1:0][6:0][511:0]  level;
+  // PAYLOAD SELECT
+  logic [255:0]                pay_word;
 
   always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      level[w][0] = window[w];
-      for (int l = 0; l < 6; l++) begin
-        for (int j = 0; j < 64; j++) begin
-          if (shift_q[8*w + j/8][l]) begin
-            level[w][l+1][8*j +: 8] = level[w][l][8*((j + (1 << l)) % 64) +: 8];
-          end else begin
-            level[w][l+1][8*j +: 8] = level[w][l][8*j +: 8];
-          end
+    for (int i = 0; i < 32; i++) begin
+      logic [3:0][7:0] by_two;
+      logic [1:0][7:0] by_four;
+      for (int k = 0; k < 4; k++) begin
+        by_two[k] = bank0_q[i/2] ? pay_data[2*k+1][8*i +: 8] : pay_data[2*k][8*i +: 8];
+      end
+      for (int k = 0; k < 2; k++) begin
+        by_four[k] = bank1_q[i/4] ? by_two[2*k+1] : by_two[2*k];
+      end
+      pay_word[8*i +: 8] = bank2_q[i/8] ? by_four[1] : by_four[0];
+    end
+  end
+
+  // Bit j is set when j >= value, built from the two octal digits to keep the decode small.
+  function automatic logic [63:0] at_or_above(input logic [5:0] value);
+    logic [7:0]  above_high;
+    logic [7:0]  equal_high;
+    logic [7:0]  at_low;
+    logic [63:0] mask;
+    for (int k = 0; k < 8; k++) begin
+      above_high[k] = 3'(k) > value[5:3];
+      equal_high[k] = 3'(k) == value[5:3];
+      at_low[k] = 3'(k) >= value[2:0];
+    end
+    for (int j = 0; j < 64; j++) begin
+      mask[j] = above_high[j/8] | (equal_high[j/8] & at_low[j%8]);
+    end
+    return mask;
+  endfunction
+
+  // MERGE
+  // Byte i comes from the word holding the start when i >= start, else from the word after it, so
+  // segment byte k sits at (start + k) mod 64. A payload word takes the low 32 bytes.
+  logic [511:0]                merged;
+
+  always_comb begin
+    logic [63:0] from_start;
+    from_start = at_or_above(start_q);
+    for (int i = 0; i < 64; i++) begin
+      logic from_one;
+      from_one = odd_q ^ ~from_start[i];
+      merged[8*i +: 8] = from_one ? stage_data[1][8*i +: 8] : stage_data[0][8*i +: 8];
+      if (i < 32) begin
+        if (!copy_q[i/8]) begin
+          merged[8*i +: 8] = pay_word[8*i +: 8];
         end
       end
     end
   end
 
-  // FRAME
-  // Frame byte j takes window byte j - dest + start, which lies in the second word from split on.
-  logic [1023:0]           frame_next;
-  logic [127:0]            mask_next;
+  // ROTATE
+  // Byte j takes merged byte (j + start - dest) mod 64, so segment byte k lands at (dest + k) mod 64.
+  logic [6:0][511:0]           level;
 
   always_comb begin
-    for (int j = 0; j < 128; j++) begin
-      mask_next[j] = (7'(j) >= low_q) & (8'(j) < high_q);
-      if (8'(j) >= split_q) begin
-        frame_next[8*j +: 8] = level[1][6][8*(j%64) +: 8];
-      end else begin
-        frame_next[8*j +: 8] = level[0][6][8*(j%64) +: 8];
+    level[0] = merged;
+    for (int l = 0; l < 6; l++) begin
+      for (int j = 0; j < 64; j++) begin
+        if (shift_q[l][j/8]) begin
+          level[l+1][8*j +: 8] = level[l][8*((j + (1 << l)) % 64) +: 8];
+        end else begin
+          level[l+1][8*j +: 8] = level[l][8*j +: 8];
+        end
       end
     end
   end
 
-  // FRAME REGISTERS
-  logic frame_gclk;
+  // LANE REGISTERS
+  logic lane_gclk;
 
-  prw_clock_gate u_frame_gate (
+  prw_clock_gate u_lane_gate (
     .clk     (clk),
     .enable  (valid_q),
     .scan_en (scan_en),
-    .gclk    (frame_gclk)
+    .gclk    (lane_gclk)
   );
 
-  always_ff @(posedge frame_gclk) begin
-    frame_data <= frame_next;
-    frame_word <= word_q;
+  always_ff @(posedge lane_gclk) begin
+    lane_data <= level[6];
+    lane_word <= word_q;
+    lane_dest <= dest_q;
+    lane_end <= {1'b0, dest_q} + length_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_valid <= 1'b0;
-      frame_mask <= '0;
+      lane_valid <= 1'b0;
     end else begin
-      frame_valid <= valid_q;
-      frame_mask <= valid_q ? mask_next : 128'd0;
+      lane_valid <= valid_q;
     end
   end
 
