@@ -160,6 +160,7 @@ module prw #(
     prw_sram_64x28 u_edit_list (
       .clk     (core_clk),
       .rst_n   (core_rst_sync_n),
+      .scan_en (scan_en),
       .rd_en   (edit_rd_en[k]),
       .rd_addr (edit_rd_addr),
       .wr_en   (edit_wr_en[k]),
@@ -172,6 +173,7 @@ module prw #(
     prw_sram_64x256 u_payload (
       .clk     (core_clk),
       .rst_n   (core_rst_sync_n),
+      .scan_en (scan_en),
       .rd_en   (pay_rd_en[k]),
       .rd_addr (pay_rd_addr[k]),
       .wr_en   (pay_wr_en[k]),

@@ -23,38 +23,49 @@ module prw_out_fifo (
 
   localparam int HEADS = 32;
 
-  // Only the macro words and the pair register count as capacity. A pair write then never
-  // finds the macros full, whatever the read buffer and output register hold.
+  // Only the macro words and the spare register count as capacity. A write then never finds
+  // the macros full, because the reads fill the macro outputs and the output register before
+  // the macros can hold 128 words.
   localparam logic [7:0] CAPACITY = 8'd129;
 
-  // PAIR REGISTER
-  logic         pair_valid;
-  logic [511:0] pair_data;
-  logic         pair_load;
-  logic         pair_clock;
-
   // MACRO QUEUE
-  logic [5:0]   write_entry;
-  logic [5:0]   read_entry;
-  logic [6:0]   entry_count;
-  logic         write_now;
+  // Entry e holds words 2e and 2e+1 of the queue, the even word in quarters 0 and 1 (group 0)
+  // and the odd word in quarters 2 and 3 (group 1). Each group is written and read one word at
+  // a time, so one word a cycle passes both ways.
+  logic [6:0]   write_word;               // number of the next word for the macros
+  logic [6:0]   read_word;
+  logic [7:0]   word_count;               // written and not yet read
+  logic         write_group;
+  logic         write_want;
+  logic         write_direct;
   logic         read_now;
-  logic         read_pending;             // read issued last cycle
-  logic         macro_valid;              // pair held at the macro outputs
-  logic         macro_taken;
-  logic [511:0] macro_first;
-  logic [511:0] macro_second;
+  logic         read_group;
+  logic         read_open;
+  logic [1:0]   group_write;
+  logic [1:0]   group_read;
+  logic [1:0]   group_taken;
+  logic [1:0]   pending;                  // read issued last cycle
+  logic [1:0]   held;                     // word at the macro outputs not yet taken
+  logic         head_group;               // group of the oldest word read
+  logic [1:0][511:0] group_data;
 
-  // READ BUFFER
-  logic [1:0]   buffer_count;
-  logic [511:0] buffer_first;             // older word when the buffer holds two
-  logic [511:0] buffer_second;
-  logic         buffer_clock;
-  logic         buffer_pop;
-  logic         buffer_room;
-  logic         buffer_push;
-  logic [511:0] push_data;
-  logic         macros_idle;
+  // SPARE REGISTER
+  // The spare holds one word in either of two roles. In front mode it is the oldest word while
+  // the macros hold nothing, so a short output stall costs no read latency. In delay mode it
+  // holds a word whose group is being read in that cycle, and writes it in the next cycle,
+  // when that group is still waiting for its read data.
+  logic         spare_valid;
+  logic         spare_front;
+  logic [5:0]   spare_entry;              // a delayed word is always the one before write_word
+  logic [511:0] spare_data;
+  logic         spare_clock;
+  logic         spare_load;
+  logic         spare_room;
+  logic         front_valid;
+  logic         front_load;
+  logic         delay_load;
+  logic         delay_write;
+  logic         macros_empty;
 
   // OUTPUT REGISTER
   logic         out_valid_q;
@@ -62,11 +73,9 @@ module prw_out_fifo (
   logic         out_load;
   logic         out_clock;
   logic         older_empty;
-  logic         take_buffer;
+  logic         take_front;
   logic         take_macro;
-  logic         take_pair;
   logic         take_input;
-  logic         out_takes_pair;
   logic         out_takes_input;
   logic [511:0] next_data;
   logic [6:0]   next_bytes;
@@ -75,13 +84,15 @@ module prw_out_fifo (
   logic         transfer;
 
   // DESCRIPTOR QUEUE
+  // A head's entry is complete once head_write has passed it, which the extra pointer bit
+  // tells apart when all 32 are held. The index and bytes of its last word are written with
+  // that word.
   logic [19:0]  head_handle [HEADS];
-  logic [3:0]   head_count [HEADS];       // words entered so far
-  logic [6:0]   head_bytes [HEADS];       // bytes of the latest word
-  logic         head_complete [HEADS];    // last word entered
-  logic [4:0]   head_write;
-  logic         head_open;
-  logic [4:0]   head_read;
+  logic [2:0]   head_last_index [HEADS];
+  logic [6:0]   head_bytes [HEADS];
+  logic [5:0]   head_write;
+  logic [2:0]   open_count;               // words of the open head so far
+  logic [5:0]   head_read;
   logic [2:0]   word_index;
   logic         head_last;
 
@@ -93,30 +104,27 @@ module prw_out_fifo (
 
   // SOURCE SELECT
   assign out_free = !out_valid_q || out_ready;
-  assign macros_idle = entry_count == 7'd0 && !read_pending && !macro_valid;
-  assign older_empty = buffer_count == 2'd0 && macros_idle;
-  assign take_buffer = buffer_count != 2'd0;
-  assign take_macro = buffer_count == 2'd0 && macro_valid;
-  assign take_pair = older_empty && pair_valid;
-  assign take_input = older_empty && !pair_valid && word_valid;
-  assign out_load = out_free && (take_buffer || take_macro || take_pair || take_input);
-  assign out_takes_pair = out_load && take_pair;
+  assign front_valid = spare_valid && spare_front;
+  assign macros_empty = word_count == 8'd0 && pending == 2'd0 && held == 2'd0 && !(spare_valid && !spare_front);
+  assign older_empty = macros_empty && !front_valid;
+  assign take_front = front_valid;
+  assign take_macro = !front_valid && held[head_group];
+  assign take_input = older_empty && word_valid;
+  assign out_load = out_free && (take_front || take_macro || take_input);
   assign out_takes_input = out_load && take_input;
   assign transfer = out_valid && out_ready;
 
-  assign head_last = head_complete[head_read] && {1'b0, word_index} + 4'd1 == head_count[head_read];
-
   always_comb begin
-    if (take_buffer) begin
-      next_data = buffer_count == 2'd2 ? buffer_first : buffer_second;
+    if (take_front) begin
+      next_data = spare_data;
     end else if (take_macro) begin
-      next_data = macro_first;
-    end else if (take_pair) begin
-      next_data = pair_data;
+      next_data = group_data[head_group];
     end else begin
       next_data = word_data;
     end
   end
+
+  assign head_last = head_read != head_write && word_index == head_last_index[head_read[4:0]];
 
   // A word on the flop path entered this cycle, so its descriptor is not written yet.
   always_comb begin
@@ -126,117 +134,106 @@ module prw_out_fifo (
       next_handle = word_handle;
     end else begin
       next_end = head_last;
-      next_bytes = head_last ? head_bytes[head_read] : 7'd64;
-      next_handle = head_handle[head_read];
+      next_bytes = head_last ? head_bytes[head_read[4:0]] : 7'd64;
+      next_handle = head_handle[head_read[4:0]];
     end
   end
 
-  // WRITE SIDE
-  // While the macros hold nothing, words go to the read buffer one a cycle and the macros
-  // are used only once the buffer is full. A small backlog then drains without read latency.
-  assign buffer_pop = out_load && take_buffer;
-  assign buffer_room = buffer_count != 2'd2 || buffer_pop;
-  assign buffer_push = macros_idle && buffer_room && !out_takes_pair && !out_takes_input && (pair_valid || word_valid);
-  assign push_data = pair_valid ? pair_data : word_data;
-  assign write_now = word_valid && pair_valid && !out_takes_pair && !buffer_push;
-  assign pair_load = word_valid && !out_takes_input && !(buffer_push && !pair_valid) && !write_now;
+  // WRITE AND READ
+  // A read wins over a direct write to its group, which then goes to the spare. Only when the
+  // spare holds a front word that stays does the write win and the read wait.
+  assign spare_room = !spare_valid || !spare_front || (out_load && take_front);
+  assign front_load = word_valid && !out_takes_input && macros_empty && spare_room;
+  assign write_want = word_valid && !out_takes_input && !front_load;
+  assign write_group = write_word[0];
+  assign delay_write = spare_valid && !spare_front;
+  assign spare_entry = write_word[0] ? write_word[6:1] : write_word[6:1] - 6'd1;
+  assign read_group = read_word[0];
 
-  prw_clock_gate u_pair_gate (
-    .clk     (clk),
-    .enable  (pair_load),
-    .scan_en (scan_en),
-    .gclk    (pair_clock)
-  );
-
-  always_ff @(posedge pair_clock) begin
-    pair_data <= word_data;
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_taken[g] = out_load && take_macro && head_group == g[0];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-    end else if (write_now) begin
-      pair_valid <= 1'b0;
-    end else if (pair_load) begin
-      pair_valid <= 1'b1;
-    end else if (out_takes_pair || buffer_push) begin
-      pair_valid <= 1'b0;
+  assign read_open = word_count != 8'd0 && !pending[read_group] && (!held[read_group] || group_taken[read_group]);
+  assign read_now = read_open && !(write_want && write_group == read_group && !spare_room);
+  assign delay_load = write_want && read_now && write_group == read_group;
+  assign write_direct = write_want && !delay_load;
+  assign spare_load = front_load || delay_load;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_read[g] = read_now && read_group == g[0];
+      group_write[g] = (write_direct && write_group == g[0]) || (delay_write && write_group != g[0]);
     end
   end
 
   // MACROS
-  // Reads never meet a write, so every write is done in the next cycle and wr_done is not needed.
-  assign read_now = entry_count != 7'd0 && !write_now && !read_pending && (!macro_valid || macro_taken);
-
   for (genvar q = 0; q < 4; q++) begin : g_quarter
-    logic [255:0] write_word;
-    logic [255:0] read_word;
+    logic         from_spare;
+    logic [255:0] read_data;
 
-    assign write_word = q < 2 ? pair_data[256*(q%2) +: 256] : word_data[256*(q%2) +: 256];
+    assign from_spare = delay_write && write_word[0] != 1'(q / 2);
 
     prw_sram_64x256 u_fifo_ram (
       .clk     (clk),
       .rst_n   (rst_n),
-      .rd_en   (read_now),
-      .rd_addr (read_entry),
-      .wr_en   (write_now),
-      .wr_addr (write_entry),
-      .wr_data (write_word),
+      .scan_en (scan_en),
+      .rd_en   (group_read[q / 2]),
+      .rd_addr (read_word[6:1]),
+      .wr_en   (group_write[q / 2]),
+      .wr_addr (from_spare ? spare_entry : write_word[6:1]),
+      .wr_data (from_spare ? spare_data[256*(q%2) +: 256] : word_data[256*(q%2) +: 256]),
       .wr_done (),
-      .rd_data (read_word)
+      .rd_data (read_data)
     );
   end
 
-  assign macro_first = {g_quarter[1].read_word, g_quarter[0].read_word};
-  assign macro_second = {g_quarter[3].read_word, g_quarter[2].read_word};
+  assign group_data[0] = {g_quarter[1].read_data, g_quarter[0].read_data};
+  assign group_data[1] = {g_quarter[3].read_data, g_quarter[2].read_data};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_entry <= 6'd0;
-      read_entry <= 6'd0;
-      entry_count <= 7'd0;
-      read_pending <= 1'b0;
-      macro_valid <= 1'b0;
+      write_word <= 7'd0;
+      read_word <= 7'd0;
+      word_count <= 8'd0;
+      pending <= 2'd0;
+      held <= 2'd0;
+      head_group <= 1'b0;
     end else begin
-      if (write_now) begin
-        write_entry <= write_entry + 6'd1;
+      write_word <= write_word + 7'(write_want);
+      read_word <= read_word + 7'(read_now);
+      word_count <= word_count + 8'(write_direct) + 8'(delay_write) - 8'(read_now);
+      pending <= group_read;
+      held <= pending | (held & ~group_taken);
+      if (out_load && take_macro) begin
+        head_group <= !head_group;
       end
-      if (read_now) begin
-        read_entry <= read_entry + 6'd1;
-      end
-      entry_count <= entry_count + {6'd0, write_now} - {6'd0, read_now};
-      read_pending <= read_now;
-      macro_valid <= read_pending || (macro_valid && !macro_taken);
     end
   end
 
-  // READ BUFFER
-  // The macro pair moves into the buffer once the buffer is empty after this cycle. When the
-  // output register takes the first word straight from the macros, only the second is kept.
-  // A single word is pushed behind the one left in buffer_second.
-  assign macro_taken = macro_valid && (buffer_count == 2'd0 || (buffer_count == 2'd1 && buffer_pop));
-
-  prw_clock_gate u_buffer_gate (
+  // SPARE
+  prw_clock_gate u_spare_gate (
     .clk     (clk),
-    .enable  (macro_taken || buffer_push),
+    .enable  (spare_load),
     .scan_en (scan_en),
-    .gclk    (buffer_clock)
+    .gclk    (spare_clock)
   );
 
-  always_ff @(posedge buffer_clock) begin
-    buffer_first <= macro_taken ? macro_first : buffer_second;
-    buffer_second <= macro_taken ? macro_second : push_data;
+  always_ff @(posedge spare_clock) begin
+    spare_data <= word_data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      buffer_count <= 2'd0;
-    end else if (macro_taken) begin
-      buffer_count <= take_macro && out_load ? 2'd1 : 2'd2;
-    end else if (buffer_push && !buffer_pop) begin
-      buffer_count <= buffer_count + 2'd1;
-    end else if (buffer_pop && !buffer_push) begin
-      buffer_count <= buffer_count - 2'd1;
+      spare_valid <= 1'b0;
+      spare_front <= 1'b0;
+    end else if (spare_load) begin
+      spare_valid <= 1'b1;
+      spare_front <= front_load;
+    end else if (delay_write || (out_load && take_front)) begin
+      spare_valid <= 1'b0;
     end
   end
 
@@ -269,28 +266,29 @@ module prw_out_fifo (
   // DESCRIPTOR QUEUE
   always_ff @(posedge clk) begin
     if (word_valid) begin
-      head_handle[head_write] <= word_handle;
-      head_count[head_write] <= head_open ? head_count[head_write] + 4'd1 : 4'd1;
-      head_bytes[head_write] <= word_bytes;
-      head_complete[head_write] <= word_end;
+      head_handle[head_write[4:0]] <= word_handle;
+    end
+    if (word_valid && word_end) begin
+      head_last_index[head_write[4:0]] <= open_count;
+      head_bytes[head_write[4:0]] <= word_bytes;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_write <= 5'd0;
-      head_open <= 1'b0;
-      head_read <= 5'd0;
+      head_write <= 6'd0;
+      open_count <= 3'd0;
+      head_read <= 6'd0;
       word_index <= 3'd0;
     end else begin
-      if (word_valid) begin
-        head_open <= !word_end;
-      end
       if (word_valid && word_end) begin
-        head_write <= head_write + 5'd1;
+        head_write <= head_write + 6'd1;
+        open_count <= 3'd0;
+      end else if (word_valid) begin
+        open_count <= open_count + 3'd1;
       end
       if (out_load && next_end) begin
-        head_read <= head_read + 5'd1;
+        head_read <= head_read + 6'd1;
         word_index <= 3'd0;
       end else if (out_load) begin
         word_index <= word_index + 3'd1;
@@ -324,6 +322,13 @@ module prw_out_fifo (
     end else begin
       ev_word_out <= transfer;
       ev_head_out <= transfer && out_end;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_direct && word_count == 8'd128));
     end
   end
 

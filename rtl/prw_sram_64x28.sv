@@ -2,6 +2,7 @@
 module prw_sram_64x28 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rd_en,
   input  logic [5:0]   rd_addr,
   input  logic         wr_en,
@@ -41,11 +42,10 @@ module prw_sram_64x28 (
   end
 
   // WRITE DATA
-  // The wrapper has no scan_en port, so the gate's test enable is tied low.
   prw_clock_gate u_data_gate (
     .clk     (clk),
     .enable  (write_taken),
-    .scan_en (1'b0),
+    .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
