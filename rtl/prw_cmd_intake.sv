@@ -81,6 +81,8 @@ module prw_cmd_intake (
   logic [1:0]         process_index;
   logic [1:0]         tail_index;
   logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_processed;
+  logic [2:0]         processed_count;
   logic [ENTRIES-1:0] entry_load;
   logic               pop;
 
@@ -89,12 +91,14 @@ module prw_cmd_intake (
   assign head_index = head_q[1:0];
   assign process_index = process_q[1:0];
   assign tail_index = tail_q[1:0];
+  assign processed_count = process_q - head_q;
 
   always_comb begin
     logic [1:0] distance;
     for (int e = 0; e < ENTRIES; e++) begin
       distance = 2'(e) - head_index;
       entry_valid[e] = {1'b0, distance} < occupancy;
+      entry_processed[e] = {1'b0, distance} < processed_count;
       entry_load[e] = cmd_take & (tail_index == 2'(e));
     end
   end
@@ -140,6 +144,7 @@ module prw_cmd_intake (
   logic [8:0]  commit_length_q;
   logic [4:0]  commit_slot_q;
   logic        commit_proceed;
+  logic        commit_reread;
 
   // CHECKS ON THE OLDEST UNPROCESSED COMMAND
   logic [25:0] process_header;
@@ -181,6 +186,8 @@ module prw_cmd_intake (
 
   logic [1:0][ENTRIES-1:0] pending_q;
   logic [1:0][ENTRIES-1:0] pending_kept;
+  logic [ENTRIES-1:0]      edit_left;
+  logic [ENTRIES-1:0]      edit_left_read;
   logic [1:0][ENTRIES-1:0] pending_next;
   logic [1:0][ENTRIES-1:0] present_q;
   logic [1:0][ENTRIES-1:0] present_next;
@@ -193,27 +200,40 @@ module prw_cmd_intake (
   assign bank_done[EDIT] = edit_wr_done;
   assign bank_done[PAYLOAD] = pay_wr_done;
 
-  // A done belongs to the write that was on that bank in the previous cycle.
+  // A done belongs to the write that was on that bank in the previous cycle. An edit write is also known
+  // taken in its own cycle unless the commit read holds the edit banks. Both cases are formed ahead so that
+  // the commit handshake only selects between them.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int w = 0; w < 2; w++) begin
+        write_done[w][e] = sent_q[w][e] & bank_done[w][entry_slot_q[e]];
+        pending_kept[w][e] = pending_q[w][e] & ~write_done[w][e];
+      end
+    end
+  end
+
   always_comb begin
     logic assign_here;
     for (int e = 0; e < ENTRIES; e++) begin
       assign_here = process_assign & (process_index == 2'(e));
-      for (int w = 0; w < 2; w++) begin
-        write_done[w][e] = sent_q[w][e] & bank_done[w][entry_slot_q[e]];
-        pending_kept[w][e] = pending_q[w][e] & ~write_done[w][e];
-        pending_next[w][e] = pending_kept[w][e] | assign_here;
-      end
+      edit_left_read[e] = pending_kept[EDIT][e];
+      edit_left[e] = pending_kept[EDIT][e] & ~(present_q[EDIT][e] & ~commit_reread);
+      pending_next[EDIT][e] = (commit_take ? edit_left_read[e] : edit_left[e]) | assign_here;
+      pending_next[PAYLOAD][e] = pending_kept[PAYLOAD][e] | assign_here;
       entry_slot_next[e] = assign_here ? process_count[2:0] : entry_slot_q[e];
     end
   end
 
   // RETIRE IN ORDER
   // The head is never the entry assigned now, so the slot lookup stays off this path.
-  assign pop = (head_q != process_q) & ~pending_kept[EDIT][head_index] & ~pending_kept[PAYLOAD][head_index];
+  logic head_ready;
+
+  assign head_ready = (head_q != process_q) & ~pending_kept[PAYLOAD][head_index];
+  assign pop = head_ready & ~(commit_take ? edit_left_read[head_index] : edit_left[head_index]);
 
   // WRITE BUS SELECTION
-  // A write stays on its bus until its done shows, which is one cycle after the write is taken, so a taken
-  // write is repeated once with the same word.
+  // A write on a bus now has its done only next cycle. It is repeated then only on a bus that no waiting
+  // or new write needs, so that a write refused by a read still goes out again at once.
   logic [1:0][1:0][1:0]  bus_entry_q;
   logic [1:0][1:0]       bus_valid_next;
   logic [1:0][1:0][1:0]  bus_entry_next;
@@ -233,7 +253,7 @@ module prw_cmd_intake (
       // oldest first
       for (int i = 0; i < ENTRIES; i++) begin
         entry = head_index + 2'(i);
-        if (pending_kept[w][entry]) begin
+        if (pending_kept[w][entry] & ~present_q[w][entry]) begin
           if (!bus_valid_next[w][0]) begin
             bus_valid_next[w][0] = 1'b1;
             bus_entry_next[w][0] = entry;
@@ -246,8 +266,8 @@ module prw_cmd_intake (
         end
       end
 
-      // The command assigned now is the youngest write, so it is placed last, which keeps the slot lookup
-      // out of the age search.
+      // The command assigned now comes after the waiting writes, which keeps the slot lookup out of their
+      // age search.
       if (process_assign & !bus_valid_next[w][0]) begin
         bus_valid_next[w][0] = 1'b1;
         bus_entry_next[w][0] = process_index;
@@ -256,6 +276,22 @@ module prw_cmd_intake (
         bus_valid_next[w][1] = 1'b1;
         bus_entry_next[w][1] = process_index;
         bus_slot_next[w][1] = process_count[2:0];
+      end
+
+      // repeats
+      for (int b = 0; b < 2; b++) begin
+        entry = bus_entry_q[w][b];
+        if (pending_kept[w][entry] & present_q[w][entry]) begin
+          if (!bus_valid_next[w][0]) begin
+            bus_valid_next[w][0] = 1'b1;
+            bus_entry_next[w][0] = entry;
+            bus_slot_next[w][0] = entry_slot_q[entry];
+          end else if (!bus_valid_next[w][1] & (entry_slot_q[entry] != bus_slot_next[w][0])) begin
+            bus_valid_next[w][1] = 1'b1;
+            bus_entry_next[w][1] = entry;
+            bus_slot_next[w][1] = entry_slot_q[entry];
+          end
+        end
       end
 
       for (int e = 0; e < ENTRIES; e++) begin
@@ -303,7 +339,6 @@ module prw_cmd_intake (
   logic               commit_busy;
   logic               commit_clear;
   logic               commit_fast;
-  logic               commit_reread;
   logic               commit_valid_next;
   logic [1:0]         in_flight_q;
   logic [1:0]         in_flight_next;
@@ -316,12 +351,12 @@ module prw_cmd_intake (
     end
   end
 
-  // An entry retiring now had its edit write taken before the read that the commit uses, because a read
-  // blocks every edit bank, so it does not hold the commit back. The fast path also needs the context
-  // free in the handshake cycle.
+  // A processed entry whose writes are both seen done no longer holds the commit back, because its edit
+  // write was taken before the read that the commit uses. The fast path also needs the context free in the
+  // handshake cycle.
   assign commit_count = context_state_q[commit_context_q];
   assign commit_busy = commit_count[3] & commit_count[0];
-  assign commit_clear = ~(|(commit_match & ~(ENTRIES'(pop) << head_index))) & ~commit_busy;
+  assign commit_clear = ~(|(commit_match & ~(entry_processed & ~pending_kept[EDIT] & ~pending_kept[PAYLOAD]))) & ~commit_busy;
   assign commit_fast = commit_fresh_q & ~(release_q & release_context_q == commit_context_q);
   assign commit_proceed = commit_valid_q & commit_clear;
   assign commit_reread = commit_proceed & ~commit_fast;
