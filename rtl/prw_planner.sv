@@ -95,22 +95,29 @@ module prw_planner #(
   endfunction
 
   // RUN ENDS
-  logic [STARTS-1:0][8:0]  run_end;
-  logic [STARTS-1:0][8:0]  run_bytes;
-  logic [STARTS-1:0][8:0]  run_last;
+  logic [17:0][7:0]        point_last;
+  logic [STARTS-1:0][7:0]  run_end_last;
+  logic [STARTS-1:0][7:0]  run_last;
   logic [STARTS-1:0]       copy_run;
   logic [STARTS-1:0][1:0]  run_extra;
+  logic [SLOTS-1:0][4:0]   offset_low;
 
+  // A run ends at or before L, so its last byte fits in eight bits.
   always_comb begin
+    for (int m = 0; m < 18; m++) begin
+      point_last[m] = 8'(cut_point[m] - 9'd1);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      offset_low[k] = cut_point[1+k][4:0];
+    end
     for (int j = 0; j < STARTS; j++) begin
-      run_end[j] = '0;
+      logic [4:0] next_rank;
+      next_rank = cut_rank[j] + 5'd1;
+      run_end_last[j] = '0;
       for (int m = 0; m < 18; m++) begin
-        if (cut_break[m] & (cut_rank[m] == cut_rank[j] + 5'd1)) begin
-          run_end[j] = run_end[j] | cut_point[m];
-        end
+        run_end_last[j] = run_end_last[j] | ({8{cut_break[m] & (cut_rank[m] == next_rank)}} & point_last[m]);
       end
-      run_bytes[j] = run_end[j] - cut_point[j];
-      run_last[j] = run_bytes[j] - 9'd1;
+      run_last[j] = run_end_last[j] - cut_point[j][7:0];
       copy_run[j] = cut_run[j] & ~cut_cover[j];
       run_extra[j] = copy_run[j] ? run_last[j][7:6] : 2'd0;
     end
@@ -119,16 +126,11 @@ module prw_planner #(
   // CANDIDATE TABLE
   // Runs take places 0 to 16 and inserts 17 to 24. A copy run holds all its 64-byte pieces.
   cand_t [CANDS-1:0]       build_cand;
-  logic [4:0]              build_segments;
   logic [7:0]              build_payload;
 
-  logic [1:0]              extra_before;
-
   always_comb begin
-    build_segments = cut_candidates;
     build_payload = cut_insert;
     for (int j = 0; j < STARTS; j++) begin
-      build_segments = build_segments + 5'(run_extra[j]);
       if (cut_run[j] & cut_cover[j]) begin
         build_payload[cut_cover_slot[j]] = 1'b1;
       end
@@ -136,34 +138,20 @@ module prw_planner #(
     for (int j = 0; j < STARTS; j++) begin
       build_cand[j].valid = cut_run[j];
       build_cand[j].copy = copy_run[j];
-      // all extra pieces of a plan add up to 3 at most, so two bits hold the sum
-      extra_before = '0;
-      for (int m = 0; m < STARTS; m++) begin
-        if (cut_less[m][j]) begin
-          extra_before = extra_before + run_extra[m];
-        end
-      end
-      build_cand[j].order = cut_run_order[j] + 5'(extra_before);
+      build_cand[j].order = cut_run_order[j];
       build_cand[j].extra = run_extra[j];
+      build_cand[j].length = {1'b0, run_last[j][5:0]} + 7'd1;
       if (copy_run[j]) begin
         build_cand[j].source = cut_point[j][7:0];
-        build_cand[j].length = {1'b0, run_last[j][5:0]} + 7'd1;
       end else begin
-        build_cand[j].source = {cut_cover_slot[j], 5'(cut_point[j] - cut_point[1+cut_cover_slot[j]])};
-        build_cand[j].length = run_bytes[j][6:0];
+        build_cand[j].source = {cut_cover_slot[j], cut_point[j][4:0] - offset_low[cut_cover_slot[j]]};
       end
-      build_cand[j].last_word = 2'((run_end[j] - 9'd1) >> 6);
+      build_cand[j].last_word = run_end_last[j][7:6];
     end
     for (int k = 0; k < SLOTS; k++) begin
       build_cand[STARTS+k].valid = cut_insert[k];
       build_cand[STARTS+k].copy = 1'b0;
-      extra_before = '0;
-      for (int m = 0; m < STARTS; m++) begin
-        if (cut_less[m][1+k]) begin
-          extra_before = extra_before + run_extra[m];
-        end
-      end
-      build_cand[STARTS+k].order = cut_insert_order[k] + 5'(extra_before);
+      build_cand[STARTS+k].order = cut_insert_order[k];
       build_cand[STARTS+k].extra = 2'd0;
       build_cand[STARTS+k].source = {3'(k), 5'd0};
       build_cand[STARTS+k].length = {1'b0, cut_edit_length[k]};
@@ -174,24 +162,22 @@ module prw_planner #(
   // OUTPUT LENGTH
   // Deleted bytes telescope over the cut points. Each point adds itself when the byte before it is
   // deleted and subtracts itself when the byte at it is deleted.
-  logic [9:0]              deleted_added;
-  logic [9:0]              deleted_removed;
+  logic [9:0]              deleted;
   logic [9:0]              out_length;
   logic [3:0]              build_words;
   logic [6:0]              build_bytes;
 
   always_comb begin
-    deleted_added = cut_deleted_before[17] ? {1'b0, cut_length} : 10'd0;
-    deleted_removed = '0;
+    // subtraction as complement plus one, so each point costs one adder
+    deleted = cut_deleted_before[17] ? {1'b0, cut_length} : 10'd0;
     for (int j = 0; j < STARTS; j++) begin
-      if (cut_first[j] & cut_deleted_before[j]) begin
-        deleted_added = deleted_added + {1'b0, cut_point[j]};
-      end
-      if (cut_first[j] & cut_deleted[j]) begin
-        deleted_removed = deleted_removed + {1'b0, cut_point[j]};
-      end
+      logic add_point;
+      logic sub_point;
+      add_point = cut_first[j] & cut_deleted_before[j] & ~cut_deleted[j];
+      sub_point = cut_first[j] & cut_deleted[j] & ~cut_deleted_before[j];
+      deleted = deleted + (({10{add_point}} & {1'b0, cut_point[j]}) | ({10{sub_point}} & ~{1'b0, cut_point[j]})) + 10'(sub_point);
     end
-    out_length = {1'b0, cut_length} + {1'b0, cut_insert_bytes} - deleted_added + deleted_removed;
+    out_length = {1'b0, cut_length} + {1'b0, cut_insert_bytes} - deleted;
     if (out_length == '0) begin
       build_words = 4'd1;
     end else begin
@@ -213,7 +199,7 @@ module prw_planner #(
   logic [ENTRIES-1:0][5:0] entry_context_q;
   logic [ENTRIES-1:0][19:0] entry_handle_q;
   logic [ENTRIES-1:0][2:0] entry_head_words_q;
-  logic [ENTRIES-1:0][4:0] entry_segments_q;
+  logic [ENTRIES-1:0][4:0] entry_count_q;
   logic [ENTRIES-1:0][3:0] entry_words_q;
   logic [ENTRIES-1:0][6:0] entry_bytes_q;
   cand_t [ENTRIES-1:0][CANDS-1:0] table_q;
@@ -230,7 +216,8 @@ module prw_planner #(
   end
 
   // ISSUE STATE
-  logic [4:0]              ptr_q;
+  logic [4:0]              cand_q;
+  logic [1:0]              piece_q;
   logic [9:0]              acc_q;
   logic [5:0]              word_base_q;
   logic                    reserved_q;
@@ -241,68 +228,117 @@ module prw_planner #(
   // HEAD TABLE
   cand_t [CANDS-1:0]       head_cand;
   logic                    head_ready;
-  logic [4:0]              head_segments;
+  logic [4:0]              head_count;
   logic [3:0]              head_words;
 
   always_comb begin
     head_cand = table_q[head_q];
     head_ready = entry_valid_q[head_q] & entry_built_q[head_q];
-    head_segments = entry_segments_q[head_q];
+    head_count = entry_count_q[head_q];
     head_words = entry_words_q[head_q];
   end
 
   // SEGMENT SELECT
-  // Segment number s belongs to the candidate whose pieces order to order+extra cover it.
-  logic [2:0][4:0]         seg_number;
-  logic [2:0]              sel_found;
-  logic [2:0]              sel_copy;
-  logic [2:0][7:0]         sel_source;
-  logic [2:0][6:0]         sel_length;
-  logic [2:0][1:0]         sel_extra;
-  logic [2:0][1:0]         sel_piece;
-  logic [2:0][3:0]         need_words;
-  logic [2:0][7:0]         need_payload;
+  // Port 0 reads the candidate at cand_q and port 1 the one after it. Lane 1 takes the next piece of
+  // the first candidate, or the second candidate once the first is on its last piece.
+  logic [1:0][4:0]         read_order;
+  logic [1:0]              read_found;
+  cand_t [1:0]             read_cand;
+  logic                    last_piece;
+  logic [1:0]              sel_found;
+  logic [1:0]              sel_copy;
+  logic [1:0][7:0]         sel_source;
+  logic [1:0][6:0]         sel_length;
+  logic [1:0][1:0]         sel_extra;
+  logic [1:0][1:0]         sel_piece;
 
   always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      seg_number[s] = ptr_q + 5'(s);
-      sel_found[s] = 1'b0;
-      sel_copy[s] = 1'b0;
-      sel_source[s] = '0;
-      sel_length[s] = '0;
-      sel_extra[s] = '0;
-      sel_piece[s] = '0;
-      need_words[s] = '0;
-      need_payload[s] = '0;
+    read_order[0] = cand_q;
+    read_order[1] = cand_q + 5'd1;
+    for (int p = 0; p < 2; p++) begin
+      read_found[p] = 1'b0;
+      read_cand[p] = '0;
       for (int j = 0; j < CANDS; j++) begin
-        logic [5:0] distance;
-        logic [1:0] first_word;
-        distance = {1'b0, seg_number[s]} - {1'b0, head_cand[j].order};
-        first_word = head_cand[j].source[7:6] + (distance[5] ? 2'd0 : distance[1:0]);
-        if (head_cand[j].valid & ~distance[5] & (distance[4:2] == '0) & (distance[1:0] <= head_cand[j].extra)) begin
-          sel_found[s] = 1'b1;
-          sel_copy[s] = sel_copy[s] | head_cand[j].copy;
-          sel_source[s] = sel_source[s] | head_cand[j].source;
-          sel_length[s] = sel_length[s] | head_cand[j].length;
-          sel_extra[s] = sel_extra[s] | head_cand[j].extra;
-          sel_piece[s] = sel_piece[s] | distance[1:0];
-        end
-        // words and payload banks that segments from s onwards still read
-        if (head_cand[j].valid & head_cand[j].copy & (distance[5] | ((distance[4:2] == '0) & (distance[1:0] <= head_cand[j].extra)))) begin
-          for (int w = 0; w < 4; w++) begin
-            if ((2'(w) >= first_word) & (2'(w) <= head_cand[j].last_word)) begin
-              need_words[s][w] = 1'b1;
-            end
-          end
-        end
-        if (head_cand[j].valid & ~head_cand[j].copy & (distance[5] | (distance == '0))) begin
-          need_payload[s][head_cand[j].source[7:5]] = 1'b1;
+        if (head_cand[j].valid & (head_cand[j].order == read_order[p])) begin
+          read_found[p] = 1'b1;
+          read_cand[p] = read_cand[p] | head_cand[j];
         end
       end
-      if (!head_ready) begin
-        need_words[s] = '1;
-        need_payload[s] = '1;
+    end
+    last_piece = piece_q == read_cand[0].extra;
+    sel_found[0] = read_found[0];
+    sel_copy[0] = read_cand[0].copy;
+    sel_source[0] = read_cand[0].source;
+    sel_length[0] = read_cand[0].length;
+    sel_extra[0] = read_cand[0].extra;
+    sel_piece[0] = piece_q;
+    if (last_piece) begin
+      sel_found[1] = read_found[1];
+      sel_copy[1] = read_cand[1].copy;
+      sel_source[1] = read_cand[1].source;
+      sel_length[1] = read_cand[1].length;
+      sel_extra[1] = read_cand[1].extra;
+      sel_piece[1] = 2'd0;
+    end else begin
+      sel_found[1] = read_found[0];
+      sel_copy[1] = read_cand[0].copy;
+      sel_source[1] = read_cand[0].source;
+      sel_length[1] = read_cand[0].length;
+      sel_extra[1] = read_cand[0].extra;
+      sel_piece[1] = piece_q + 2'd1;
+    end
+  end
+
+  // WORDS AND BANKS STILL NEEDED
+  // Candidates past the two read ones count whole. The two read ones count from the piece that
+  // follows this cycle's issue.
+  function automatic logic [3:0] word_span(input logic [2:0] low, input logic [1:0] high);
+    for (int w = 0; w < 4; w++) begin
+      word_span[w] = (3'(w) >= low) & (2'(w) <= high);
+    end
+  endfunction
+
+  logic [3:0]              later_words;
+  logic [7:0]              later_payload;
+  logic [2:0][3:0]         first_words;
+  logic [3:0]              second_words;
+  logic [3:0]              second_words_after;
+  logic [7:0]              first_payload_bank;
+  logic [7:0]              second_payload_bank;
+
+  always_comb begin
+    later_words = '0;
+    later_payload = '0;
+    for (int j = 0; j < CANDS; j++) begin
+      if (head_cand[j].valid & ({1'b0, head_cand[j].order} >= {1'b0, cand_q} + 6'd2)) begin
+        if (head_cand[j].copy) begin
+          later_words = later_words | word_span({1'b0, head_cand[j].source[7:6]}, head_cand[j].last_word);
+        end else begin
+          later_payload[head_cand[j].source[7:5]] = 1'b1;
+        end
       end
+    end
+    for (int n = 0; n < 3; n++) begin
+      first_words[n] = '0;
+      if (read_found[0] & read_cand[0].copy & ({1'b0, piece_q} + 3'(n) <= {1'b0, read_cand[0].extra})) begin
+        first_words[n] = word_span({1'b0, read_cand[0].source[7:6]} + {1'b0, piece_q} + 3'(n), read_cand[0].last_word);
+      end
+    end
+    second_words = '0;
+    second_words_after = '0;
+    first_payload_bank = '0;
+    second_payload_bank = '0;
+    if (read_found[1] & read_cand[1].copy) begin
+      second_words = word_span({1'b0, read_cand[1].source[7:6]}, read_cand[1].last_word);
+      if (read_cand[1].extra != '0) begin
+        second_words_after = word_span({1'b0, read_cand[1].source[7:6]} + 3'd1, read_cand[1].last_word);
+      end
+    end
+    if (read_found[0] & ~read_cand[0].copy) begin
+      first_payload_bank[read_cand[0].source[7:5]] = 1'b1;
+    end
+    if (read_found[1] & ~read_cand[1].copy) begin
+      second_payload_bank[read_cand[1].source[7:5]] = 1'b1;
     end
   end
 
@@ -336,7 +372,8 @@ module prw_planner #(
   logic                    issue_first;
   logic                    issue_second;
   logic                    last_issue;
-  logic [4:0]              ptr_next;
+  logic [4:0]              cand_next;
+  logic [1:0]              piece_next;
   logic [9:0]              acc_next;
   logic [1:0]              complete_count;
 
@@ -351,7 +388,7 @@ module prw_planner #(
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      lane_null[l] = (l == 0) & (head_segments == '0);
+      lane_null[l] = (l == 0) & (head_count == '0);
       lane_piece_word[l] = sel_source[l][7:6] + sel_piece[l];
       lane_start[l] = {lane_piece_word[l], sel_source[l][5:0]};
       if (lane_null[l]) begin
@@ -383,22 +420,37 @@ module prw_planner #(
     end
   end
 
-  assign has_second = (LANES > 1) & ({1'b0, ptr_q} + 6'd1 < {1'b0, head_segments});
+  assign has_second = (LANES > 1) & ~lane_null[0];
   assign issue_first = head_ready & reserve_ok & lane_held[0] & lane_room[0];
   assign issue_second = issue_first & has_second & sel_found[1] & lane_held[1] & lane_room[1];
 
   always_comb begin
     if (issue_second) begin
-      last_issue = {1'b0, ptr_q} + 6'd2 >= {1'b0, head_segments};
-      ptr_next = ptr_q + 5'd2;
+      if (sel_piece[1] != sel_extra[1]) begin
+        last_issue = 1'b0;
+        cand_next = read_order[last_piece];
+        piece_next = sel_piece[1] + 2'd1;
+      end else begin
+        last_issue = read_order[last_piece] + 5'd1 == head_count;
+        cand_next = read_order[last_piece] + 5'd1;
+        piece_next = 2'd0;
+      end
       acc_next = lane_end[1];
     end else if (issue_first) begin
-      last_issue = {1'b0, ptr_q} + 6'd1 >= {1'b0, head_segments};
-      ptr_next = ptr_q + 5'd1;
+      if (!last_piece) begin
+        last_issue = 1'b0;
+        cand_next = cand_q;
+        piece_next = piece_q + 2'd1;
+      end else begin
+        last_issue = lane_null[0] | (read_order[1] == head_count);
+        cand_next = read_order[1];
+        piece_next = 2'd0;
+      end
       acc_next = lane_end[0];
     end else begin
       last_issue = 1'b0;
-      ptr_next = ptr_q;
+      cand_next = cand_q;
+      piece_next = piece_q;
       acc_next = acc_q;
     end
     if (last_issue) begin
@@ -436,15 +488,25 @@ module prw_planner #(
   logic [7:0]              need_payload_next;
 
   always_comb begin
-    if (issue_second) begin
-      need_words_next = need_words[2];
-      need_payload_next = need_payload[2];
-    end else if (issue_first) begin
-      need_words_next = need_words[1];
-      need_payload_next = need_payload[1];
+    need_words_next = later_words;
+    need_payload_next = later_payload;
+    if (issue_second & last_piece) begin
+      need_words_next = need_words_next | second_words_after;
     end else begin
-      need_words_next = need_words[0];
-      need_payload_next = need_payload[0];
+      need_words_next = need_words_next | second_words;
+      need_payload_next = need_payload_next | second_payload_bank;
+    end
+    if (issue_second & ~last_piece) begin
+      need_words_next = need_words_next | first_words[2];
+    end else if (issue_first) begin
+      need_words_next = need_words_next | first_words[1];
+    end else begin
+      need_words_next = need_words_next | first_words[0];
+      need_payload_next = need_payload_next | first_payload_bank;
+    end
+    if (!head_ready) begin
+      need_words_next = '1;
+      need_payload_next = '1;
     end
   end
 
@@ -526,7 +588,8 @@ module prw_planner #(
       entry_next_read_q <= '0;
       bank_valid_q <= '0;
       pay_valid_q <= '0;
-      ptr_q <= '0;
+      cand_q <= '0;
+      piece_q <= '0;
       acc_q <= '0;
       word_base_q <= '0;
       reserved_q <= 1'b0;
@@ -585,7 +648,8 @@ module prw_planner #(
       end
 
       // issue
-      ptr_q <= ptr_next;
+      cand_q <= cand_next;
+      piece_q <= piece_next;
       acc_q <= acc_next;
       complete_now_q <= complete_next_q;
       complete_next_q <= complete_next_q + (issue_first ? 6'(complete_count) : 6'd0);
@@ -601,7 +665,8 @@ module prw_planner #(
       if (last_issue) begin
         entry_valid_q[head_q] <= 1'b0;
         head_q <= next_entry(head_q);
-        ptr_q <= '0;
+        cand_q <= '0;
+        piece_q <= '0;
         acc_q <= '0;
         word_base_q <= word_base_q + 6'(head_words);
         // a word still held for the retiring commit must not look held to the next user of its entry
@@ -632,8 +697,8 @@ module prw_planner #(
   // PLAN TABLES
   for (genvar e = 0; e < ENTRIES; e++) begin : g_table
     logic                   table_gclk;
-    cand_t [CANDS-1:0]      cand_q;
-    logic [4:0]             segments_q;
+    cand_t [CANDS-1:0]      plan_q;
+    logic [4:0]             count_q;
     logic [3:0]             words_q;
     logic [6:0]             bytes_q;
 
@@ -645,14 +710,14 @@ module prw_planner #(
     );
 
     always_ff @(posedge table_gclk) begin
-      cand_q <= build_cand;
-      segments_q <= build_segments;
+      plan_q <= build_cand;
+      count_q <= cut_candidates;
       words_q <= build_words;
       bytes_q <= build_bytes;
     end
 
-    assign table_q[e] = cand_q;
-    assign entry_segments_q[e] = segments_q;
+    assign table_q[e] = plan_q;
+    assign entry_count_q[e] = count_q;
     assign entry_words_q[e] = words_q;
     assign entry_bytes_q[e] = bytes_q;
   end
