@@ -62,13 +62,13 @@ Units
      - staging slots, head requests and both credit counts, return beats into the staging macros, skid buffer
    * - Rotator
      - `prw_rotator`
-     - per lane, source select and byte rotation into the 128-byte frame at the destination
+     - per lane, a byte merge of the two window words by the start offset (or one payload word) and one 64-byte rotation, so that segment byte `k` sits at position `(d + k) mod 64` for destination `d`
    * - Packer
      - `prw_packer`
-     - four-word ring, byte merge of both lanes, complete words out
+     - four-word ring in which every byte takes a lane's byte at the same position, complete words out in the cycle they complete
    * - Output FIFO
      - `prw_out_fifo`
-     - word pairs in the four output macros, descriptor queue, output register
+     - even words in quarters 0 and 1 and odd words in quarters 2 and 3, written straight from the packer and read alternately, descriptor queue, output register
    * - Register ring
      - `prw_ring_node`, `prw_regs`
      - ring node in `ring_clk`, request and acknowledge crossing, core registers

@@ -437,7 +437,6 @@ module prw_tb;
   int context_command_count [0:63];
   int context_dropped [0:63];
   logic [4:0] context_status [0:63];
-  logic [4:0] context_uncertain [0:63];
 
   logic [7:0] expect_bytes [0:EXPECT_SLOTS-1][0:511];
   int expect_length [0:EXPECT_SLOTS-1];
@@ -453,7 +452,6 @@ module prw_tb;
 
   // model registers, cleared as the bench clears the real ones
   logic [4:0] model_status = '0;
-  logic [4:0] model_uncertain = '0;
   int model_commits = 0;
   int model_commands = 0;
   int model_dropped = 0;
@@ -599,7 +597,7 @@ module prw_tb;
     end
   endfunction
 
-  function automatic void intake_check(logic [31:0] header, output logic [4:0] errors, output logic [4:0] uncertain);
+  function automatic void intake_check(logic [31:0] header, output logic [4:0] errors);
     int opcode;
     int offset;
     int length;
@@ -609,7 +607,6 @@ module prw_tb;
     length = int'(header[25:17]);
     context_number = int'(header[5:0]);
     errors = '0;
-    uncertain = '0;
     if (opcode == 3)
       errors[0] = 1'b1;
     if (length == 0 && opcode != 3)
@@ -633,11 +630,9 @@ module prw_tb;
       context_command_count[c] = 0;
       context_dropped[c] = 0;
       context_status[c] = '0;
-      context_uncertain[c] = '0;
     end
     expect_head = expect_tail;
     model_status = '0;
-    model_uncertain = '0;
     model_commits = 0;
     model_commands = 0;
     model_dropped = 0;
@@ -662,7 +657,6 @@ module prw_tb;
     int word_bytes;
     int base;
     logic [4:0] errors;
-    logic [4:0] uncertain;
     bit command_now;
     int handle_slot;
     int case_index;
@@ -689,7 +683,6 @@ module prw_tb;
       if (clear_mask[8])
         model_heads_out = 0;
       model_status = model_status & ~clear_status_bits;
-      model_uncertain = model_uncertain & ~clear_status_bits;
     end
 
     // reset rules
@@ -711,7 +704,7 @@ module prw_tb;
       // commands
       if (command_now) begin
         context_number = int'(cmd_header[5:0]);
-        intake_check(cmd_header, errors, uncertain);
+        intake_check(cmd_header, errors);
         model_commands++;
         commands_since_rise++;
         if (context_command_count[context_number] == 0)
@@ -720,10 +713,8 @@ module prw_tb;
         if (errors != 0) begin
           model_dropped++;
           model_status = model_status | errors;
-          model_uncertain = model_uncertain | uncertain;
           context_dropped[context_number]++;
           context_status[context_number] = context_status[context_number] | errors;
-          context_uncertain[context_number] = context_uncertain[context_number] | uncertain;
         end
         else begin
           list_header[context_number][list_count[context_number]] = cmd_header;
@@ -770,7 +761,7 @@ module prw_tb;
             cases_checked++;
             if (model_length != case_field(case_index, 0))
               fail($sformatf("case %0d: bench model gives %0d bytes, the case file %0d", case_number(case_index), model_length, case_field(case_index, 0)));
-            if ((context_status[context_number] & ~context_uncertain[context_number]) != (5'(case_field(case_index, 2)) & ~context_uncertain[context_number]))
+            if (context_status[context_number] != 5'(case_field(case_index, 2)))
               fail($sformatf("case %0d: bench model status %05b, case file %05b", case_number(case_index), context_status[context_number], 5'(case_field(case_index, 2))));
             if (context_dropped[context_number] != case_field(case_index, 3) || model_left_out != case_field(case_index, 4))
               fail($sformatf("case %0d: bench model drops %0d and leaves out %0d, case file %0d and %0d", case_number(case_index), context_dropped[context_number], model_left_out, case_field(case_index, 3), case_field(case_index, 4)));
@@ -784,7 +775,6 @@ module prw_tb;
         context_command_count[context_number] = 0;
         context_dropped[context_number] = 0;
         context_status[context_number] = '0;
-        context_uncertain[context_number] = '0;
         expect_tail++;
       end
 
@@ -1252,13 +1242,11 @@ module prw_tb;
 
   task automatic check_registers();
     logic [15:0] value;
-    logic [4:0] uncertain;
-    uncertain = model_uncertain;
     ring_read(0, value);
     if (value != 16'h5052)
       fail($sformatf("id reads %04h", value));
     ring_read(2, value);
-    if ((value[4:0] & ~uncertain) != (model_status & ~uncertain) || value[15:5] != 0)
+    if (value[4:0] != model_status || value[15:5] != 0)
       fail($sformatf("status reads %04h, expected %02h", value, model_status));
     ring_read(3, value);
     if (value != 16'(model_commits))
