@@ -62,11 +62,9 @@ module prw_stage (
   assign credit_next = credit_q + 6'(pb_req_credit) - 6'(stage_alloc);
 
   // RETURN PATH
-  // A beat on the pins goes straight to its bank's wrapper unless a read holds that bank, and
-  // only then into a skid entry, preferably in the pair of entries kept for its bank (0 and 1
-  // for bank 0, 2 and 3 for bank 1). Each pair offers one entry chosen by a register, and the
-  // first offer whose bank is neither read nor written from the pins drains. The offers are
-  // registered, so the wide skid select needs none of the read-enable logic.
+  // The wide muxes into the wrappers and skid entries are steered by the pins and registers only,
+  // because the read enables arrive late. A beat on the pins goes to its bank's wrapper, which
+  // drops it when a read holds the bank, and in that cycle a skid entry catches the beat.
   logic [SKID-1:0]         skid_valid_q;
   logic [SKID-1:0][4:0]    skid_tag_q;
   logic [SKID-1:0][1:0]    skid_beat_q;
@@ -74,30 +72,30 @@ module prw_stage (
   logic [SKID-1:0]         skid_load;
   logic [SKID-1:0]         skid_gclk;
   logic [SKID-1:0]         skid_valid_next;
-  logic [SKID-1:0]         skid_drain;
   logic [SKID-1:0]         skid_bank_next;
+  logic [SKID-1:0]         load_candidate;
+  logic [SKID-1:0]         drain_candidate;
   logic [1:0]              load_index;
-  logic                    rsp_held;
 
-  logic [1:0]              write_pins;
+  logic [1:0]              pin_beat;
   logic [1:0]              offer_q;                 // entry offered by each pair, 1 for the upper one
   logic [1:0]              offer_next;
-  logic [1:0]              offer_bank_q;
-  logic [1:0]              offer_bank_next;
   logic [1:0][518:0]       offer;
-  logic [1:0]              offer_valid;
-  logic [1:0]              offer_ready;
-  logic                    drain_pair;
-  logic                    drain_now;
-  logic                    drain_bank;
-  logic [4:0]              drain_tag;
-  logic [1:0]              drain_beat;
-  logic [511:0]            drain_data;
+  logic [1:0]              drain_valid_q;           // a pair offers a beat of this bank
+  logic [1:0]              drain_valid_next;
+  logic [1:0]              drain_pair_q;            // the pair that this bank drains from
+  logic [1:0]              drain_pair_next;
+  logic [1:0][518:0]       drain;
   logic [1:0]              wr_en;
   logic [1:0][5:0]         wr_addr;
   logic [1:0][511:0]       wr_data;
+  logic [1:0]              write_taken;
 
-  assign rsp_held = pb_rsp_valid & rd_en[pb_rsp_beat[0]];
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      pin_beat[b] = pb_rsp_valid & (pb_rsp_beat[0] == b[0]);
+    end
+  end
 
   always_comb begin
     load_index = '0;
@@ -107,59 +105,76 @@ module prw_stage (
       end
     end
     for (int e = 0; e < SKID; e++) begin
-      skid_load[e] = rsp_held & (load_index == 2'(e));
+      load_candidate[e] = pb_rsp_valid & (load_index == 2'(e));
+      skid_load[e] = load_candidate[e] & rd_en[pb_rsp_beat[0]];
+      skid_bank_next[e] = load_candidate[e] ? pb_rsp_beat[0] : skid_beat_q[e][0];
     end
   end
 
+  // WRITE PORTS
+  assign offer[0] = offer_q[0] ? {skid_tag_q[1], skid_beat_q[1], skid_data_q[1]} : {skid_tag_q[0], skid_beat_q[0], skid_data_q[0]};
+  assign offer[1] = offer_q[1] ? {skid_tag_q[3], skid_beat_q[3], skid_data_q[3]} : {skid_tag_q[2], skid_beat_q[2], skid_data_q[2]};
+
+  // A bank only takes beats whose bit 0 is its own number, and the pins go first.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      write_pins[b] = pb_rsp_valid & (pb_rsp_beat[0] == b[0]) & ~rd_en[b];
+      drain[b] = offer[drain_pair_q[b]];
+      wr_en[b] = pin_beat[b] | drain_valid_q[b];
+      wr_addr[b] = pin_beat[b] ? {pb_rsp_tag, pb_rsp_beat[1]} : {drain[b][518:514], drain[b][513]};
+      wr_data[b] = pin_beat[b] ? pb_rsp_data : drain[b][511:0];
+      write_taken[b] = wr_en[b] & ~rd_en[b];
     end
   end
 
   // DRAIN
-  assign offer[0] = offer_q[0] ? {skid_tag_q[1], skid_beat_q[1], skid_data_q[1]} : {skid_tag_q[0], skid_beat_q[0], skid_data_q[0]};
-  assign offer[1] = offer_q[1] ? {skid_tag_q[3], skid_beat_q[3], skid_data_q[3]} : {skid_tag_q[2], skid_beat_q[2], skid_data_q[2]};
-
-  always_comb begin
+  // Entries 0 and 1 are kept for bank 0 and entries 2 and 3 for bank 1. A pair offers a beat of
+  // the other bank when it holds none of its own bank, or when the other pair holds none either,
+  // so that both banks can drain in one cycle.
+  function automatic logic [5:0] plan_offers(input logic [SKID-1:0] valid, input logic [SKID-1:0] bank);
+    logic [1:0] own;
+    logic [1:0] foreign;
+    logic [1:0] swap;
+    logic [1:0] entry;
+    logic [1:0] drain_valid;
+    logic [1:0] drain_pair;
     for (int p = 0; p < 2; p++) begin
-      offer_valid[p] = skid_valid_q[{p[0], offer_q[p]}];
-      offer_ready[p] = offer_valid[p] & ~rd_en[offer_bank_q[p]] & ~write_pins[offer_bank_q[p]];
+      own[p] = (valid[2 * p] & (bank[2 * p] == p[0])) | (valid[2 * p + 1] & (bank[2 * p + 1] == p[0]));
+      foreign[p] = (valid[2 * p] & (bank[2 * p] != p[0])) | (valid[2 * p + 1] & (bank[2 * p + 1] != p[0]));
     end
-  end
+    for (int p = 0; p < 2; p++) begin
+      swap[p] = foreign[p] & (~own[p] | ~own[1 - p]);
+      entry[p] = ~(valid[2 * p] & (bank[2 * p] == (p[0] ^ swap[p])));
+    end
+    for (int b = 0; b < 2; b++) begin
+      drain_valid[b] = (own[b] & ~swap[b]) | swap[1 - b];
+      drain_pair[b] = (own[b] & ~swap[b]) ? b[0] : ~b[0];
+    end
+    return {drain_pair, drain_valid, entry};
+  endfunction
 
-  assign drain_pair = ~offer_ready[0];
-  assign drain_now = offer_ready[0] | offer_ready[1];
-  assign {drain_tag, drain_beat, drain_data} = offer[drain_pair];
-  assign drain_bank = offer_bank_q[drain_pair];
+  // The next skid state is worked out for each value of the two read enables, which then only
+  // pick one of the four, to keep the late reads off the offer logic.
+  logic [3:0][SKID-1:0]    valid_after;
+  logic [3:0][5:0]         offers_after;
 
-  // Within a pair the entry of the pair's own bank is offered first.
   always_comb begin
     for (int e = 0; e < SKID; e++) begin
-      skid_drain[e] = drain_now & (drain_pair == e[1]) & (offer_q[drain_pair] == e[0]);
-      skid_valid_next[e] = skid_load[e] | (skid_valid_q[e] & ~skid_drain[e]);
-      skid_bank_next[e] = skid_load[e] ? pb_rsp_beat[0] : skid_beat_q[e][0];
+      drain_candidate[e] = (drain_valid_q[0] & ~pin_beat[0] & (drain_pair_q[0] == e[1]) & (offer_q[e[1]] == e[0])) |
+                           (drain_valid_q[1] & ~pin_beat[1] & (drain_pair_q[1] == e[1]) & (offer_q[e[1]] == e[0]));
     end
-    for (int p = 0; p < 2; p++) begin
-      if (skid_valid_next[2 * p] & skid_valid_next[2 * p + 1]) begin
-        offer_next[p] = skid_bank_next[2 * p + 1] == p[0] && skid_bank_next[2 * p] != p[0];
-      end else begin
-        offer_next[p] = skid_valid_next[2 * p + 1];
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] read;
+      read = 2'(r);
+      for (int e = 0; e < SKID; e++) begin
+        valid_after[r][e] = (load_candidate[e] & read[pb_rsp_beat[0]]) |
+                            (skid_valid_q[e] & ~(drain_candidate[e] & ~read[skid_beat_q[e][0]]));
       end
-      offer_bank_next[p] = skid_bank_next[{p[0], offer_next[p]}];
+      offers_after[r] = plan_offers(valid_after[r], skid_bank_next);
     end
   end
 
-  // A bank only takes beats whose bit 0 is its own number.
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      wr_en[b] = write_pins[b] | (drain_now & (drain_bank == b[0]));
-      wr_addr[b] = write_pins[b] ? {pb_rsp_tag, pb_rsp_beat[1]} : {drain_tag, drain_beat[1]};
-    end
-  end
-
-  assign wr_data[0] = write_pins[0] ? pb_rsp_data : drain_data;
-  assign wr_data[1] = write_pins[1] ? pb_rsp_data : drain_data;
+  assign skid_valid_next = valid_after[rd_en];
+  assign {drain_pair_next, drain_valid_next, offer_next} = offers_after[rd_en];
 
   // SKID ENTRIES
   for (genvar e = 0; e < SKID; e++) begin : g_skid
@@ -213,7 +228,7 @@ module prw_stage (
   // The four starting credits go out in cycles 16 to 19 after release.
   assign start_credit = (start_count_q >= 5'd15) & (start_count_q <= 5'd18);
   assign credit_send = start_credit | (owed_q != '0);
-  assign owed_next = owed_q + 3'(wr_en[0]) + 3'(wr_en[1]) - 3'(!start_credit && (owed_q != '0));
+  assign owed_next = owed_q + 3'(write_taken[0]) + 3'(write_taken[1]) - 3'(!start_credit && (owed_q != '0));
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
@@ -226,7 +241,8 @@ module prw_stage (
       pb_req_valid <= 1'b0;
       skid_valid_q <= '0;
       offer_q <= '0;
-      offer_bank_q <= '0;
+      drain_valid_q <= '0;
+      drain_pair_q <= '0;
       start_count_q <= '0;
       owed_q <= '0;
       pb_rsp_credit <= 1'b0;
@@ -234,7 +250,7 @@ module prw_stage (
       for (int s = 0; s < SLOTS; s++) begin
         released_q[s] <= ~slot_allocated[s] & (released_q[s] | slot_released[s]);
         for (int w = 0; w < 4; w++) begin
-          staged_q[s][w] <= (staged_q[s][w] & ~slot_allocated[s]) | (wr_en[w % 2] & (wr_addr[w % 2] == 6'(2 * s + w / 2)));
+          staged_q[s][w] <= (staged_q[s][w] & ~slot_allocated[s]) | (write_taken[w % 2] & (wr_addr[w % 2] == 6'(2 * s + w / 2)));
         end
       end
       credit_q <= credit_next;
@@ -244,7 +260,8 @@ module prw_stage (
 
       skid_valid_q <= skid_valid_next;
       offer_q <= offer_next;
-      offer_bank_q <= offer_bank_next;
+      drain_valid_q <= drain_valid_next;
+      drain_pair_q <= drain_pair_next;
 
       if (start_count_q != 5'd31) begin
         start_count_q <= start_count_q + 5'd1;
@@ -280,6 +297,11 @@ module prw_stage (
       if (pb_rsp_valid) begin
         assert (!(&skid_valid_q));
         assert (beats_due_q != '0);
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (drain_valid_q[b]) begin
+          assert (skid_valid_q[{drain_pair_q[b], offer_q[drain_pair_q[b]]}] && skid_beat_q[{drain_pair_q[b], offer_q[drain_pair_q[b]]}][0] == b[0]);
+        end
       end
     end
   end
