@@ -70,8 +70,10 @@ module prw_packer #(
   endfunction
 
   // PAIR RANGE
-  // Lane 1 starts where lane 0 ends, so a pair fills one run of bytes from the first word to the
-  // last. Only lane 0 needs its own masks, to tell its bytes from those of lane 1.
+  // Lane 1 starts where lane 0 ends, or at the next word when it opens the next commit, so a pair
+  // fills one run of bytes from the first word to the last. Only lane 0 needs its own masks, to tell
+  // its bytes from those of lane 1. The bytes between two commits lie past the end of the earlier
+  // head, so they take lane 1 data that the output leaves unspecified.
   logic [1:0]              lane_on;
   logic                    pair_on;
   logic [5:0]              first_word;
@@ -273,14 +275,22 @@ module prw_packer #(
 
   // CHECKS
   // The pair lands on words not yet complete and at most three words past the drain pointer, or four
-  // when the word at the drain pointer leaves in this cycle.
+  // when the word at the drain pointer leaves in this cycle. The first and third word of a pair share
+  // a parity, so lane 1 stays below lane 0's offset in the third.
+  logic [11:0]             split;
+
+  assign split = {lane_word[0], 6'd0} + 12'(lane_end[0]);
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (lane_on[1]) begin
-        assert (lane_on[0] && ({lane_word[1], lane_dest[1]} == {lane_word[0], 6'd0} + 12'(lane_end[0])));
+        assert (lane_on[0]);
+        assert (({lane_word[1], lane_dest[1]} == split) ||
+                ((lane_dest[1] == '0) && (lane_word[1] == split[11:6] + 6'(split[5:0] != '0)) && (lane_end[1] < 7'd64)));
       end
       if (pair_on) begin
         assert (span != 2'd3);
+        assert ((span != 2'd2) || ((stop[5:0] != '0) && (stop[5:0] <= lane_dest[0])));
         assert (((first_word - drain_q) < 6'd4) || (((first_word - drain_q) == 6'd4) && drain));
         assert (((last_word - drain_q) < 6'd4) || (((last_word - drain_q) == 6'd4) && drain));
         assert ((first_word - complete_q) < 6'd4);

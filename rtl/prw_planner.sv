@@ -238,6 +238,19 @@ module prw_planner #(
     head_words = entry_words_q[head_q];
   end
 
+  // NEXT COMMIT OPENING
+  // Run 0 starts at byte 0, so it is the next commit's first segment unless an insert sits at offset 0.
+  logic [1:0]              open_entry;
+  cand_t                   open_cand;
+  logic                    open_fits;
+
+  always_comb begin
+    open_entry = next_entry(head_q);
+    open_cand = table_q[open_entry][0];
+    open_fits = entry_valid_q[open_entry] & entry_built_q[open_entry] & (entry_count_q[open_entry] >= 5'd2) &
+                open_cand.valid & (open_cand.order == '0) & (open_cand.extra == '0) & (open_cand.length != 7'd64);
+  end
+
   // SEGMENT SELECT
   // Port 0 reads the candidate at cand_q and port 1 the one after it. Lane 1 takes the next piece of
   // the first candidate, or the second candidate once the first is on its last piece.
@@ -245,6 +258,7 @@ module prw_planner #(
   logic [1:0]              read_found;
   cand_t [1:0]             read_cand;
   logic                    last_piece;
+  logic                    open_select;
   logic [1:0]              sel_found;
   logic [1:0]              sel_copy;
   logic [1:0][7:0]         sel_source;
@@ -255,9 +269,13 @@ module prw_planner #(
   always_comb begin
     read_order[0] = cand_q;
     read_order[1] = cand_q + 5'd1;
+    open_select = (LANES > 1) & (read_order[1] == head_count);
     for (int p = 0; p < 2; p++) begin
       read_found[p] = 1'b0;
       read_cand[p] = '0;
+      if ((p == 1) & open_select) begin
+        read_cand[p] = open_cand;
+      end
       for (int j = 0; j < CANDS; j++) begin
         if (head_cand[j].valid & (head_cand[j].order == read_order[p])) begin
           read_found[p] = 1'b1;
@@ -371,6 +389,14 @@ module prw_planner #(
   logic                    has_second;
   logic                    issue_first;
   logic                    issue_second;
+  logic                    open_pick;
+  logic                    open_held;
+  logic                    open_room;
+  logic                    open_clear;
+  logic                    open_ready;
+  logic                    open_take;
+  logic                    issue_open;
+  logic [9:0]              second_dest;
   logic                    last_issue;
   logic [4:0]              cand_next;
   logic [1:0]              piece_next;
@@ -424,6 +450,30 @@ module prw_planner #(
   assign issue_first = head_ready & reserve_ok & lane_held[0] & lane_room[0];
   assign issue_second = issue_first & has_second & sel_found[1] & lane_held[1] & lane_room[1];
 
+  // NEXT COMMIT ON LANE 1
+  // The opening segment starts the word after the last one and is shorter than a word, so it
+  // completes no word of its own. Where the last segment spans two words, the opening segment
+  // lands on a word of the same ring parity and must end at or before the last segment's offset.
+  always_comb begin
+    open_pick = last_piece & open_select;
+    if (open_cand.copy) begin
+      open_held = word_held(open_cand.source[7:6], open_entry, bank_valid_q, bank_entry_q, bank_word_q) &
+                  word_held(open_cand.last_word, open_entry, bank_valid_q, bank_entry_q, bank_word_q);
+    end else begin
+      open_held = pay_valid_q[open_cand.source[7:5]] & (pay_entry_q[open_cand.source[7:5]] == open_entry);
+    end
+    open_room = 6'(word_base_q + 6'(head_words) - drained_merge) < 6'd4;
+    open_clear = (acc_q[9:6] == head_words - 4'd1) | ({1'b0, acc_q[5:0]} >= open_cand.length);
+    open_ready = open_fits & open_held & open_room & open_clear & has_second & reserved_q & ~reserve_valid &
+                 (free_words >= {4'd0, entry_words_q[open_entry]});
+    second_dest = open_pick ? {head_words, 6'd0} : lane_end[0];
+  end
+
+  // In a last issue cycle open_take equals issue_open, and the retire updates use it because it
+  // settles ahead of issue_first.
+  assign open_take = open_pick & open_ready;
+  assign issue_open = issue_first & open_take;
+
   always_comb begin
     if (issue_second) begin
       if (sel_piece[1] != sel_extra[1]) begin
@@ -464,8 +514,8 @@ module prw_planner #(
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [9:0] dest;
-      dest = (l == 0) ? acc_q : lane_end[0];
-      seg_valid[l] = (l == 0) ? issue_first : issue_second;
+      dest = (l == 0) ? acc_q : second_dest;
+      seg_valid[l] = (l == 0) ? issue_first : (issue_second | issue_open);
       seg_copy[l] = sel_copy[l] & ~lane_null[l];
       seg_odd[l] = lane_start[l][6];
       seg_bank[l] = sel_source[l][7:5];
@@ -654,9 +704,9 @@ module prw_planner #(
       complete_now_q <= complete_next_q;
       complete_next_q <= complete_next_q + (issue_first ? 6'(complete_count) : 6'd0);
       drained_q <= drained_now;
-      reserve_valid <= issue_first & ~reserved_q;
-      reserve_words <= head_words;
-      reserved_q <= (reserved_q | issue_first) & ~last_issue;
+      reserve_valid <= (issue_first & ~reserved_q) | issue_open;
+      reserve_words <= reserved_q ? entry_words_q[open_entry] : head_words;
+      reserved_q <= ((reserved_q | issue_first) & ~last_issue) | issue_open;
 
       // retire
       plan_retire <= last_issue;
@@ -665,9 +715,9 @@ module prw_planner #(
       if (last_issue) begin
         entry_valid_q[head_q] <= 1'b0;
         head_q <= next_entry(head_q);
-        cand_q <= '0;
+        cand_q <= 5'(open_take);
         piece_q <= '0;
-        acc_q <= '0;
+        acc_q <= open_take ? 10'(open_cand.length) : 10'd0;
         word_base_q <= word_base_q + 6'(head_words);
         // a word still held for the retiring commit must not look held to the next user of its entry
         for (int b = 0; b < 2; b++) begin
