@@ -25,3 +25,12 @@ at SS in `func` (setup) and FF (hold), with OCV and uncertainty.
      - not run
      - 26,151
      - place_01_first_rtl.rst
+   * - place 02
+     - detailed placement
+     - -939
+     - -1928
+     - +28.3
+     - none reported
+     - not run
+     - 18,169
+     - place_02_lean_units.rst
