@@ -135,7 +135,13 @@ The planner issues two segments in a cycle only when:
   for a commit's words is reserved before its first segment issues, so
   the ring always drains one complete word a cycle.
 
-Otherwise one segment issues, and lane 1 idles.
+Otherwise one segment issues. When that segment is the last of its
+commit, lane 1 can take the next commit's first segment in the same
+cycle, provided it is one piece of under 64 bytes held at the macro
+outputs, the next commit's FIFO words are covered and the ring has room.
+It then starts the next output word. A nine-segment commit has one such
+idle lane slot, so a late head word no longer costs a cycle. In every
+other case lane 1 idles.
 
 Memories
 --------
