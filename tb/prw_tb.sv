@@ -1435,6 +1435,8 @@ module prw_tb;
       commit_refused_cycles, commit_waiting_cycles, command_refused_cycles);
     $display("workload: %0d commits, %0d words, steady state %.1f Mpps", case_total, model_words_out, mpps);
     $display("FIGURE mpps %.1f", mpps);
+    if (mpps < 200.0)
+      fail($sformatf("workload runs at %.1f Mpps, below the 200 Mpps target", mpps));
     check_registers();
     ring_read(9, peak);
     $display("intake peak depth %0d", peak);
@@ -1482,6 +1484,51 @@ module prw_tb;
     if (cases_checked != 2 * case_total)
       fail("latency cases did not run as written");
     $display("FIGURE first_word_cycles %0d", worst);
+    command_burst_checks();
+  endtask
+
+  // COMMAND BURSTS BEHIND A COMMIT
+  // The commit's edit-list read takes the edit banks for one cycle and its payload reads refuse
+  // one write each, while the intake writes two commands a cycle to different slots. Eight
+  // commands to one context right behind the commit may therefore be held back one cycle at most.
+  task automatic command_burst_checks();
+    int refused_before;
+    int refused;
+    int worst;
+    worst = 0;
+    for (int position = 0; position < 4; position++)
+      for (int payload_count = 1; payload_count <= 8; payload_count++)
+        for (int delay = 0; delay < 3; delay++) begin
+          wait_idle(2000);
+
+          // dropped commands move the burst to every buffer position
+          while (commands_taken % 4 != position) begin
+            void'(queue_command(command_word(3, 63, 0, 1), '0));
+            wait_commands_taken();
+          end
+
+          for (int j = 0; j < payload_count; j++)
+            void'(queue_command(command_word(2, 60, 8 * j, 8), random_data()));
+          wait_commands_taken();
+          wait_cycles(10);
+          void'(queue_commit(60, 256, random_range(0, 255), -1, -1, payload_count, 1'b0));
+          while (commit_queue.size() > 0 || commit_valid)
+            @(posedge core_clk);
+          wait_cycles(delay);
+
+          refused_before = command_refused_cycles;
+          for (int j = 0; j < 8; j++)
+            void'(queue_command(command_word(j % 2 == 0 ? 2 : 0, 10, 4 * j, 4), random_data()));
+          wait_commands_taken();
+          refused = command_refused_cycles - refused_before;
+          if (refused > 1)
+            fail($sformatf("eight commands behind a commit with %0d payload reads (position %0d, delay %0d) held back %0d cycles", payload_count, position, delay, refused));
+          if (refused > worst)
+            worst = refused;
+          void'(queue_commit(10, 256, random_range(0, 255), -1, -1, 8, 1'b0));
+        end
+    wait_idle(2000);
+    $display("command bursts behind a commit: held back %0d cycles at most", worst);
   endtask
 
   // TEST: DIRECTED AND RANDOM CASE FILES
