@@ -29,6 +29,7 @@ check-floorplan:
 place-image:
 	PLACED_ODB=$(WORK_HOME)/results/asap7/prw/base/3_place.odb PLACE_IMAGE=$(WORK_HOME)/place.png \
 	  FLOW_SCRIPTS=$(CURDIR)/flow xvfb-run -a openroad -no_init -exit flow/place_image.tcl
+	convert $(WORK_HOME)/place.png -resize 1000x -colors 64 $(WORK_HOME)/place_small.png
 
 clean-flow:
 	rm -rf $(WORK_HOME)

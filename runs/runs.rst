@@ -34,3 +34,12 @@ at SS in `func` (setup) and FF (hold), with OCV and uncertainty.
      - not run
      - 18,169
      - place_02_lean_units.rst
+   * - place 03
+     - detailed placement
+     - -862
+     - -1170
+     - +25.2
+     - none reported
+     - not run
+     - 18,398
+     - place_03_stage_path.rst
