@@ -50,7 +50,7 @@ A start-up runs as follows:
 
 1. Both clocks run, and both resets are held low for at least their
    minimum lengths.
-2. The resets are released. `cmd_ready` is high by the third cycle
+2. The resets are released. `cmd_ready` is high within five cycles
    after `core_rst_n` rises.
 3. The tile sends its four return credits in cycles 16 to 19 after its
    release. The packet buffer sends its request credits no earlier than
