@@ -90,6 +90,11 @@ module prw_planner #(
     logic [1:0] last_word;
   } cand_t;
 
+  // bytes of a candidate's last piece and the next candidate's first piece
+  function automatic logic [7:0] pair_sum(input cand_t last, input cand_t next);
+    pair_sum = {1'b0, last.length} + ((next.copy & (next.extra != '0)) ? 8'd64 : {1'b0, next.length});
+  endfunction
+
   function automatic logic [1:0] next_entry(input logic [1:0] entry);
     next_entry = (entry == 2'(ENTRIES - 1)) ? 2'd0 : entry + 2'd1;
   endfunction
@@ -159,6 +164,24 @@ module prw_planner #(
     end
   end
 
+  // FIRST CANDIDATES
+  // The first three candidates in order are kept apart, so that a new head starts from registers.
+  cand_t [2:0]             build_first;
+  logic                    build_open_fits;
+
+  always_comb begin
+    for (int o = 0; o < 3; o++) begin
+      build_first[o] = '0;
+      for (int j = 0; j < CANDS; j++) begin
+        if (build_cand[j].valid & (build_cand[j].order == 5'(o))) begin
+          build_first[o] = build_first[o] | build_cand[j];
+        end
+      end
+    end
+    build_open_fits = (cut_candidates >= 5'd2) & build_cand[0].valid & (build_cand[0].order == '0) &
+                      (build_cand[0].extra == '0) & (build_cand[0].length != 7'd64);
+  end
+
   // OUTPUT LENGTH
   // Deleted bytes telescope over the cut points. Each point adds itself when the byte before it is
   // deleted and subtracts itself when the byte at it is deleted.
@@ -203,6 +226,9 @@ module prw_planner #(
   logic [ENTRIES-1:0][3:0] entry_words_q;
   logic [ENTRIES-1:0][6:0] entry_bytes_q;
   cand_t [ENTRIES-1:0][CANDS-1:0] table_q;
+  cand_t [ENTRIES-1:0][2:0] entry_first_q;
+  logic [ENTRIES-1:0][1:0][7:0] entry_first_pair;
+  logic [ENTRIES-1:0]      entry_open_fits_q;
 
   logic [ENTRIES-1:0][1:0] age_entry;
 
@@ -221,9 +247,10 @@ module prw_planner #(
   logic [9:0]              acc_q;
   logic [5:0]              word_base_q;
   logic                    reserved_q;
-  logic [5:0]              complete_now_q;
-  logic [5:0]              complete_next_q;
-  logic [5:0]              drained_q;
+  logic [5:0]              backlog_q;        // words complete and not yet drained from the ring
+  logic                    look_valid_q;
+  cand_t [1:0]             look_q;           // candidates at cand_q and cand_q + 1
+  logic [7:0]              look_pair_q;
 
   // HEAD TABLE
   cand_t [CANDS-1:0]       head_cand;
@@ -246,9 +273,8 @@ module prw_planner #(
 
   always_comb begin
     open_entry = next_entry(head_q);
-    open_cand = table_q[open_entry][0];
-    open_fits = entry_valid_q[open_entry] & entry_built_q[open_entry] & (entry_count_q[open_entry] >= 5'd2) &
-                open_cand.valid & (open_cand.order == '0) & (open_cand.extra == '0) & (open_cand.length != 7'd64);
+    open_cand = entry_first_q[open_entry][0];
+    open_fits = entry_valid_q[open_entry] & entry_built_q[open_entry] & entry_open_fits_q[open_entry];
   end
 
   // SEGMENT SELECT
@@ -257,6 +283,10 @@ module prw_planner #(
   logic [1:0][4:0]         read_order;
   logic [1:0]              read_found;
   cand_t [1:0]             read_cand;
+  cand_t [2:0]             head_first;
+  cand_t [3:0]             window;
+  cand_t [1:0]             ahead_cand;
+  logic [7:0]              window_pair;
   logic                    last_piece;
   logic                    open_select;
   logic [1:0]              sel_found;
@@ -265,24 +295,41 @@ module prw_planner #(
   logic [1:0][6:0]         sel_length;
   logic [1:0][1:0]         sel_extra;
   logic [1:0][1:0]         sel_piece;
+  logic [1:0][1:0]         sel_last_word;
+
+  // The two candidates after the window only load the lookahead registers.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ahead_cand[p] = '0;
+      for (int j = 0; j < CANDS; j++) begin
+        if (head_cand[j].valid & (head_cand[j].order == cand_q + 5'(p + 2))) begin
+          ahead_cand[p] = ahead_cand[p] | head_cand[j];
+        end
+      end
+    end
+  end
 
   always_comb begin
     read_order[0] = cand_q;
     read_order[1] = cand_q + 5'd1;
-    open_select = (LANES > 1) & (read_order[1] == head_count);
-    for (int p = 0; p < 2; p++) begin
-      read_found[p] = 1'b0;
-      read_cand[p] = '0;
-      if ((p == 1) & open_select) begin
-        read_cand[p] = open_cand;
-      end
-      for (int j = 0; j < CANDS; j++) begin
-        if (head_cand[j].valid & (head_cand[j].order == read_order[p])) begin
-          read_found[p] = 1'b1;
-          read_cand[p] = read_cand[p] | head_cand[j];
-        end
-      end
+    head_first = entry_first_q[head_q];
+    if (look_valid_q) begin
+      window[0] = look_q[0];
+      window[1] = look_q[1];
+      window_pair = look_pair_q;
+    end else begin
+      window[0] = cand_q[0] ? head_first[1] : head_first[0];
+      window[1] = cand_q[0] ? head_first[2] : head_first[1];
+      window_pair = entry_first_pair[head_q][cand_q[0]];
     end
+    window[2] = ahead_cand[0];
+    window[3] = ahead_cand[1];
+    // orders run from 0 to the count less one, so the last candidate is the one with no successor
+    open_select = (LANES > 1) & window[0].valid & ~window[1].valid;
+    read_cand[0] = window[0];
+    read_found[0] = window[0].valid;
+    read_cand[1] = open_select ? open_cand : window[1];
+    read_found[1] = ~open_select & window[1].valid;
     last_piece = piece_q == read_cand[0].extra;
     sel_found[0] = read_found[0];
     sel_copy[0] = read_cand[0].copy;
@@ -290,6 +337,7 @@ module prw_planner #(
     sel_length[0] = read_cand[0].length;
     sel_extra[0] = read_cand[0].extra;
     sel_piece[0] = piece_q;
+    sel_last_word[0] = read_cand[0].last_word;
     if (last_piece) begin
       sel_found[1] = read_found[1];
       sel_copy[1] = read_cand[1].copy;
@@ -297,6 +345,7 @@ module prw_planner #(
       sel_length[1] = read_cand[1].length;
       sel_extra[1] = read_cand[1].extra;
       sel_piece[1] = 2'd0;
+      sel_last_word[1] = read_cand[1].last_word;
     end else begin
       sel_found[1] = read_found[0];
       sel_copy[1] = read_cand[0].copy;
@@ -304,6 +353,7 @@ module prw_planner #(
       sel_length[1] = read_cand[0].length;
       sel_extra[1] = read_cand[0].extra;
       sel_piece[1] = piece_q + 2'd1;
+      sel_last_word[1] = read_cand[0].last_word;
     end
   end
 
@@ -377,14 +427,22 @@ module prw_planner #(
   logic [1:0][1:0]         lane_piece_word;
   logic [1:0][7:0]         lane_start;
   logic [1:0][6:0]         lane_length;
-  logic [1:0][8:0]         lane_last_byte;
+  logic [1:0][1:0]         lane_last_word;
   logic [1:0]              lane_held;
+  logic [7:0]              fill_first;
+  logic [7:0]              fill_second;
   logic [1:0][9:0]         lane_end;
-  logic [1:0][5:0]         lane_top_word;
+  logic [1:0][1:0]         lane_cross;
+  logic [6:0]              word_space;       // bytes left in the current word
+  logic                    word_open;
+  logic                    last_over;
+  logic [1:0]              pair_over;
+  logic [5:0]              current_word;
   logic [1:0]              lane_room;
-  logic [5:0]              drained_now;
-  logic [5:0]              drained_merge;
-  logic [5:0]              complete_gap;
+  logic [5:0]              backlog_merge;
+  logic [2:0]              backlog_fits;     // room for words crossed, 0 to 2
+  logic [3:0]              head_word_held;
+  logic [7:0]              head_payload_held;
   logic                    reserve_ok;
   logic                    has_second;
   logic                    issue_first;
@@ -399,14 +457,27 @@ module prw_planner #(
   logic [9:0]              second_dest;
   logic                    last_issue;
   logic [4:0]              cand_next;
+  logic [1:0]              advance;
   logic [1:0]              piece_next;
   logic [9:0]              acc_next;
   logic [1:0]              complete_count;
 
-  // The ring must have drained word X-4 by the merge cycle of a segment that touches word X.
-  assign drained_now = (complete_now_q != drained_q) ? drained_q + 6'd1 : drained_q;
-  assign complete_gap = complete_next_q - drained_now;
-  assign drained_merge = (complete_gap >= 6'd2) ? drained_now + 6'd2 : complete_next_q;
+  // The ring must have drained word X-4 by the merge cycle of a segment that touches word X. The
+  // ring drains one word a cycle, so two more have left by then, and the room is counted from the
+  // current word by how many word boundaries the pair crosses.
+  assign backlog_merge = (backlog_q >= 6'd2) ? backlog_q - 6'd2 : 6'd0;
+  assign backlog_fits[0] = backlog_q < 6'd6;
+  assign backlog_fits[1] = backlog_q < 6'd5;
+  assign backlog_fits[2] = backlog_q < 6'd4;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      head_word_held[w] = word_held(2'(w), head_q, bank_valid_q, bank_entry_q, bank_word_q);
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      head_payload_held[k] = pay_valid_q[k] & (pay_entry_q[k] == head_q);
+    end
+  end
 
   // A reservation made last cycle is not in free_words yet, and it may also fill the FIFO's head
   // count, which free_words shows only as zero, so no commit reserves right behind another.
@@ -424,25 +495,44 @@ module prw_planner #(
       end else begin
         lane_length[l] = sel_length[l];
       end
-      lane_last_byte[l] = {1'b0, lane_start[l]} + {2'b0, lane_length[l]} - 9'd1;
+      // a piece before the last is 64 bytes and its last byte needs no add
+      if (sel_piece[l] == sel_extra[l]) begin
+        lane_last_word[l] = sel_last_word[l];
+      end else begin
+        lane_last_word[l] = lane_piece_word[l] + 2'(sel_source[l][5:0] != '0);
+      end
       if (lane_null[l]) begin
         lane_held[l] = 1'b1;
       end else if (sel_copy[l]) begin
-        lane_held[l] = word_held(lane_start[l][7:6], head_q, bank_valid_q, bank_entry_q, bank_word_q) &
-                       word_held(lane_last_byte[l][7:6], head_q, bank_valid_q, bank_entry_q, bank_word_q);
+        lane_held[l] = head_word_held[lane_piece_word[l]] & head_word_held[lane_last_word[l]];
       end else begin
-        lane_held[l] = pay_valid_q[sel_source[l][7:5]] & (pay_entry_q[sel_source[l][7:5]] == head_q);
+        lane_held[l] = head_payload_held[sel_source[l][7:5]];
       end
     end
-    lane_end[0] = acc_q + {3'd0, lane_length[0]};
-    lane_end[1] = lane_end[0] + {3'd0, lane_length[1]};
+    fill_first = {2'd0, acc_q[5:0]} + {1'b0, lane_length[0]};
+    fill_second = fill_first + {1'b0, lane_length[1]};
+    lane_end[0] = {acc_q[9:6], 6'd0} + {2'd0, fill_first};
+    lane_end[1] = {acc_q[9:6], 6'd0} + {2'd0, fill_second};
+    // crossings compare lengths with the space left, so that no add sits ahead of the room test
+    word_space = 7'd64 - {1'b0, acc_q[5:0]};
+    word_open = acc_q[5:0] != '0;
+    last_over = window[0].length > word_space;
+    pair_over[0] = window_pair > {1'b0, word_space};
+    pair_over[1] = window_pair > {1'b0, word_space} + 8'd64;
+    if (window[0].copy & (piece_q != window[0].extra)) begin
+      lane_cross[0] = {1'b0, word_open};
+    end else begin
+      lane_cross[0] = {1'b0, last_over & ~lane_null[0]};
+    end
+    if (last_piece) begin
+      lane_cross[1] = 2'(pair_over[0]) + 2'(pair_over[1]);
+    end else if (window[0].copy & (piece_q + 2'd1 != window[0].extra)) begin
+      lane_cross[1] = 2'd1 + 2'(word_open);
+    end else begin
+      lane_cross[1] = 2'd1 + 2'(last_over);
+    end
     for (int l = 0; l < 2; l++) begin
-      if (lane_end[l] == '0) begin
-        lane_top_word[l] = word_base_q;
-      end else begin
-        lane_top_word[l] = word_base_q + 6'((lane_end[l] - 10'd1) >> 6);
-      end
-      lane_room[l] = (lane_top_word[l] - drained_merge) < 6'd4;
+      lane_room[l] = backlog_fits[lane_cross[l]];
     end
   end
 
@@ -462,11 +552,12 @@ module prw_planner #(
     end else begin
       open_held = pay_valid_q[open_cand.source[7:5]] & (pay_entry_q[open_cand.source[7:5]] == open_entry);
     end
-    open_room = 6'(word_base_q + 6'(head_words) - drained_merge) < 6'd4;
+    open_room = (backlog_merge + 6'(head_words - acc_q[9:6])) < 6'd4;
     open_clear = (acc_q[9:6] == head_words - 4'd1) | ({1'b0, acc_q[5:0]} >= open_cand.length);
     open_ready = open_fits & open_held & open_room & open_clear & has_second & reserved_q & ~reserve_valid &
                  (free_words >= {4'd0, entry_words_q[open_entry]});
     second_dest = open_pick ? {head_words, 6'd0} : lane_end[0];
+    current_word = word_base_q + 6'(acc_q[9:6]);
   end
 
   // In a last issue cycle open_take equals issue_open, and the retire updates use it because it
@@ -479,10 +570,12 @@ module prw_planner #(
       if (sel_piece[1] != sel_extra[1]) begin
         last_issue = 1'b0;
         cand_next = read_order[last_piece];
+        advance = {1'b0, last_piece};
         piece_next = sel_piece[1] + 2'd1;
       end else begin
         last_issue = read_order[last_piece] + 5'd1 == head_count;
         cand_next = read_order[last_piece] + 5'd1;
+        advance = {1'b0, last_piece} + 2'd1;
         piece_next = 2'd0;
       end
       acc_next = lane_end[1];
@@ -490,41 +583,49 @@ module prw_planner #(
       if (!last_piece) begin
         last_issue = 1'b0;
         cand_next = cand_q;
+        advance = 2'd0;
         piece_next = piece_q + 2'd1;
       end else begin
         last_issue = lane_null[0] | (read_order[1] == head_count);
         cand_next = read_order[1];
+        advance = 2'd1;
         piece_next = 2'd0;
       end
       acc_next = lane_end[0];
     end else begin
       last_issue = 1'b0;
       cand_next = cand_q;
+      advance = 2'd0;
       piece_next = piece_q;
       acc_next = acc_q;
     end
     if (last_issue) begin
-      complete_count = 2'(head_words - 4'(acc_q >> 6));
+      complete_count = 2'(head_words - acc_q[9:6]);
+    end else if (issue_second) begin
+      complete_count = fill_second[7:6];
+    end else if (issue_first) begin
+      complete_count = fill_first[7:6];
     end else begin
-      complete_count = 2'(4'(acc_next >> 6) - 4'(acc_q >> 6));
+      complete_count = 2'd0;
     end
   end
 
   // LANE OUTPUTS
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      logic [9:0] dest;
-      dest = (l == 0) ? acc_q : second_dest;
+      logic [5:0] dest;
+      dest = (l == 0) ? acc_q[5:0] : second_dest[5:0];
       seg_valid[l] = (l == 0) ? issue_first : (issue_second | issue_open);
       seg_copy[l] = sel_copy[l] & ~lane_null[l];
       seg_odd[l] = lane_start[l][6];
       seg_bank[l] = sel_source[l][7:5];
       seg_start[l] = sel_copy[l] ? lane_start[l][5:0] : {1'b0, sel_source[l][4:0]};
-      seg_dest[l] = dest[5:0];
+      seg_dest[l] = dest;
       seg_shift[l] = seg_start[l] - seg_dest[l];
       seg_length[l] = lane_length[l];
-      seg_word[l] = word_base_q + 6'(dest >> 6);
     end
+    seg_word[0] = current_word;
+    seg_word[1] = open_pick ? word_base_q + 6'(head_words) : current_word + 6'(fill_first[6]);
   end
 
   assign pack_valid = issue_first;
@@ -534,29 +635,34 @@ module prw_planner #(
   assign pack_handle = entry_handle_q[head_q];
 
   // STILL NEEDED AFTER THIS CYCLE
-  logic [3:0]              need_words_next;
-  logic [7:0]              need_payload_next;
+  // Each outcome of the pair decision gets its own set, and the decision picks one at the read
+  // enables, so that it arrives last.
+  logic [2:0][3:0]         need_words_case;  // nothing, lane 0 only, both lanes
+  logic [2:0][7:0]         need_payload_case;
+  logic [1:0]              issue_case;
 
   always_comb begin
-    need_words_next = later_words;
-    need_payload_next = later_payload;
-    if (issue_second & last_piece) begin
-      need_words_next = need_words_next | second_words_after;
+    need_words_case[0] = later_words | second_words | first_words[0];
+    need_payload_case[0] = later_payload | second_payload_bank | first_payload_bank;
+    need_words_case[1] = later_words | second_words | first_words[1];
+    need_payload_case[1] = later_payload | second_payload_bank;
+    if (last_piece) begin
+      need_words_case[2] = later_words | second_words_after | first_words[1];
+      need_payload_case[2] = later_payload;
     end else begin
-      need_words_next = need_words_next | second_words;
-      need_payload_next = need_payload_next | second_payload_bank;
-    end
-    if (issue_second & ~last_piece) begin
-      need_words_next = need_words_next | first_words[2];
-    end else if (issue_first) begin
-      need_words_next = need_words_next | first_words[1];
-    end else begin
-      need_words_next = need_words_next | first_words[0];
-      need_payload_next = need_payload_next | first_payload_bank;
+      need_words_case[2] = later_words | second_words | first_words[2];
+      need_payload_case[2] = later_payload | second_payload_bank;
     end
     if (!head_ready) begin
-      need_words_next = '1;
-      need_payload_next = '1;
+      need_words_case[0] = '1;
+      need_payload_case[0] = '1;
+    end
+    if (issue_second) begin
+      issue_case = 2'd2;
+    end else if (issue_first) begin
+      issue_case = 2'd1;
+    end else begin
+      issue_case = 2'd0;
     end
   end
 
@@ -567,6 +673,7 @@ module prw_planner #(
   logic [1:0][1:0]         stage_target_entry;
   logic [1:0][1:0]         stage_target_word;
   logic [1:0]              stage_bank_free;
+  logic [1:0][2:0]         stage_case_free;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -584,7 +691,10 @@ module prw_planner #(
           stage_target_word[b] = word[1:0];
         end
       end
-      stage_bank_free[b] = ~bank_valid_q[b] | ((bank_entry_q[b] == head_q) & ~need_words_next[bank_word_q[b]]);
+      for (int c = 0; c < 3; c++) begin
+        stage_case_free[b][c] = ~bank_valid_q[b] | ((bank_entry_q[b] == head_q) & ~need_words_case[c][bank_word_q[b]]);
+      end
+      stage_bank_free[b] = stage_case_free[b][issue_case];
       stage_rd_en[b] = stage_target[b] & stage_bank_free[b] &
                        staged[entry_slot_q[stage_target_entry[b]]][stage_target_word[b]];
       stage_rd_addr[b] = {entry_slot_q[stage_target_entry[b]], stage_target_word[b][1]};
@@ -594,6 +704,7 @@ module prw_planner #(
   // PAYLOAD READS
   logic [7:0]              pay_target;
   logic [7:0][1:0]         pay_target_entry;
+  logic [7:0][2:0]         pay_case_free;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -605,7 +716,10 @@ module prw_planner #(
           pay_target_entry[k] = age_entry[a];
         end
       end
-      pay_rd_en[k] = pay_target[k] & (~pay_valid_q[k] | ((pay_entry_q[k] == head_q) & ~need_payload_next[k]));
+      for (int c = 0; c < 3; c++) begin
+        pay_case_free[k][c] = ~pay_valid_q[k] | ((pay_entry_q[k] == head_q) & ~need_payload_case[c][k]);
+      end
+      pay_rd_en[k] = pay_target[k] & pay_case_free[k][issue_case];
       pay_rd_addr[k] = entry_context_q[pay_target_entry[k]];
     end
   end
@@ -643,9 +757,8 @@ module prw_planner #(
       acc_q <= '0;
       word_base_q <= '0;
       reserved_q <= 1'b0;
-      complete_now_q <= '0;
-      complete_next_q <= '0;
-      drained_q <= '0;
+      backlog_q <= '0;
+      look_valid_q <= 1'b0;
       reserve_valid <= 1'b0;
       plan_retire <= 1'b0;
       slot_release <= 1'b0;
@@ -701,9 +814,8 @@ module prw_planner #(
       cand_q <= cand_next;
       piece_q <= piece_next;
       acc_q <= acc_next;
-      complete_now_q <= complete_next_q;
-      complete_next_q <= complete_next_q + (issue_first ? 6'(complete_count) : 6'd0);
-      drained_q <= drained_now;
+      backlog_q <= backlog_q + (issue_first ? 6'(complete_count) : 6'd0) - 6'(backlog_q != '0);
+      look_valid_q <= head_ready & ~last_issue;
       reserve_valid <= (issue_first & ~reserved_q) | issue_open;
       reserve_words <= reserved_q ? entry_words_q[open_entry] : head_words;
       reserved_q <= ((reserved_q | issue_first) & ~last_issue) | issue_open;
@@ -734,6 +846,24 @@ module prw_planner #(
     end
   end
 
+  // LOOKAHEAD
+  always_ff @(posedge clk) begin
+    case (advance)
+      2'd0: begin
+        look_q <= window[1:0];
+        look_pair_q <= window_pair;
+      end
+      2'd1: begin
+        look_q <= window[2:1];
+        look_pair_q <= pair_sum(window[1], window[2]);
+      end
+      default: begin
+        look_q <= window[3:2];
+        look_pair_q <= pair_sum(window[2], window[3]);
+      end
+    endcase
+  end
+
   // ENTRY DATA
   always_ff @(posedge clk) begin
     if (first_valid) begin
@@ -751,6 +881,8 @@ module prw_planner #(
     logic [4:0]             count_q;
     logic [3:0]             words_q;
     logic [6:0]             bytes_q;
+    cand_t [2:0]            first_q;
+    logic                   open_fits_q;
 
     prw_clock_gate u_gate (
       .clk     (clk),
@@ -764,12 +896,18 @@ module prw_planner #(
       count_q <= cut_candidates;
       words_q <= build_words;
       bytes_q <= build_bytes;
+      first_q <= build_first;
+      open_fits_q <= build_open_fits;
     end
 
     assign table_q[e] = plan_q;
     assign entry_count_q[e] = count_q;
     assign entry_words_q[e] = words_q;
     assign entry_bytes_q[e] = bytes_q;
+    assign entry_first_q[e] = first_q;
+    assign entry_first_pair[e][0] = pair_sum(first_q[0], first_q[1]);
+    assign entry_first_pair[e][1] = pair_sum(first_q[1], first_q[2]);
+    assign entry_open_fits_q[e] = open_fits_q;
   end
 
   // CHECKS
@@ -779,7 +917,7 @@ module prw_planner #(
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       check_low[l] = lane_start[l][7:6];
-      check_high[l] = lane_last_byte[l][7:6];
+      check_high[l] = lane_last_word[l];
     end
   end
 
