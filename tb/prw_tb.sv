@@ -1653,6 +1653,14 @@ module prw_tb;
       end
     wait_idle(3000);
 
+    // inserts at byte 0 ahead of the first copy, on back-to-back commits
+    for (int i = 0; i < 12; i++) begin
+      for (int j = 0; j <= i % 3 + 1; j++)
+        void'(queue_command(command_word(0, 48 + i % 4, 0, 1 + 5 * j + i), random_data()));
+      void'(queue_commit(48 + i % 4, i % 4 == 0 ? 256 : i % 4 == 1 ? 100 : i % 4 == 2 ? 40 : 200, random_range(0, 255), -1, -1, i % 3 + 2, 1'b0));
+    end
+    wait_idle(3000);
+
     // each intake error alone
     clear_registers();
     void'(queue_command(command_word(3, 43, 0, 4), '0));
