@@ -43,3 +43,12 @@ at SS in `func` (setup) and FF (hold), with OCV and uncertainty.
      - not run
      - 18,398
      - place_03_stage_path.rst
+   * - place 04
+     - detailed placement
+     - -387
+     - -615
+     - +28.8
+     - none reported
+     - not run
+     - 18,490
+     - place_04_issue_window.rst

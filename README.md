@@ -13,36 +13,36 @@ output-FIFO macros).
 
 The design is **not signed off**. The RTL, testbench, constraints and the
 flow through placement are in place and the function targets are met;
-setup timing at placement is about 0.86 ns short, all of it in the
-planner's issue loop, and the clock tree, routing and sign-off runs are
-still to come. `signoff/pending` lists every open item with its figure.
+setup timing at placement is 387 ps short, in the payload read path
+to the lanes and the output FIFO's count behind `out_ready`, and the
+clock tree, routing and sign-off runs are still to come. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 0f10a15 with the bench of the following commit; layout figures
-from placement 03 (`runs/place_03_stage_path.rst`), at SS in `func` with
+on commit 52daf54 with the bench of commit 9f2581f; layout figures
+from placement 04 (`runs/place_04_issue_window.rst`), at SS in `func` with
 scan flops, OCV and uncertainty, on ideal clocks.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Throughput (`bench_mpps`) | at least 200 Mpps | 207.3 Mpps | met |
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | met |
-| Testbench runs | all pass, under 40 s | 12 of 12 pass, 12.2 s | met |
-| Line and branch coverage | 90% each | 99.8% and 99.5% | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | met |
-| Synthesized cells | 150,000 at most | 119,853 (first synthesis 176,914) | met |
-| Placed cells | about 50,000 planned | 144,049 | missed |
-| Setup WNS at placement | -50 ps or better | -862 ps | missed |
-| Hold at placement, FF, ideal clocks | 0 ps or better | +25.2 ps | met |
-| Utilization | 56% | 55.8% | met |
-| Outline | 1.6:1 | 362.1 x 226.3 um, 1.600 | met |
+| Testbench runs | all pass, under 40 s | 12 of 12 pass, 12.6 s | met |
+| Line and branch coverage | 90% each | 99.85% and 99.54% | met |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | met |
+| Synthesized cells | 150,000 at most | 122,337 (first synthesis 176,914) | met |
+| Placed cells | about 50,000 planned | 143,947 | missed |
+| Setup WNS at placement | -50 ps or better | -387 ps | missed |
+| Hold at placement, FF, ideal clocks | 0 ps or better | +28.8 ps | met |
+| Utilization | 56% | 55.4% | met |
+| Outline | 1.6:1 | 363.6 x 227.3 um, 1.599 | met |
 | Packer lanes (`PACKER_LANES`) | 1 to 2 | 2 (one lane gives 112 Mpps) | met |
 | Clock tree, routing, DRC, LVS, IR drop, power | sign-off | not run yet | open |
 
-The die is 362.1 x 226.3 um (81,943 um2) and the core 357.8 x 221.9 um
-(79,396 um2), sized by the flow from the synthesized cell area of
-placement 03. The outline is not yet frozen.
+The die is 363.6 x 227.3 um (82,646 um2) and the core 359.3 x 223.0 um
+(80,124 um2), sized by the flow from the synthesized cell area of
+placement 04. The outline is not yet frozen.
 
 ## Using it
 
