@@ -15,7 +15,8 @@ The design is **not signed off**. The RTL, testbench, constraints and the
 flow through placement are in place and the function targets are met;
 setup timing at placement is 387 ps short, in the payload read path
 to the lanes and the output FIFO's count behind `out_ready`, and the
-clock tree, routing and sign-off runs are still to come. `signoff/pending` lists every open item with its figure.
+clock tree, routing and sign-off runs are still to come.
+`signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -43,6 +44,18 @@ scan flops, OCV and uncertainty, on ideal clocks.
 The die is 363.6 x 227.3 um (82,646 um2) and the core 359.3 x 223.0 um
 (80,124 um2), sized by the flow from the synthesized cell area of
 placement 04. The outline is not yet frozen.
+
+Known weaknesses:
+
+- Two control mutants survive: the planner's room test at a backlog of
+  exactly five words, and the register error bit taken a cycle early.
+  Probes in a scratch copy of the bench showed neither changing an
+  output value; that is not a proof.
+- The latency target holds for a commit whose commands were accepted at
+  least eight cycles earlier, as the interface states. A commit right
+  behind its commands measures 19 cycles.
+- Scan flops are in place but the chains are not stitched, so
+  `scan_out` is still driven 0.
 
 ## Using it
 
