@@ -43,14 +43,16 @@ for {set q 0} {$q < 4} {incr q} {
 }
 
 # EDIT-LIST BANKS
-# Two stacks of four 64x28 banks in C2 at mid height, pins facing each other across the sorter's input
-# register. The west stack abuts the payload column, whose east edge has no pins.
+# Two stacks of four 64x28 banks in C2 near mid height, pins facing each other across the sorter's input
+# register. The west stack abuts the payload column, whose east edge has no pins, beside the body of
+# payload macro 5. A stack across the mouth of a gap between two payload macros cuts the gap's M2 and M4
+# tracks, and global route 01 overflowed there.
 set small_width 14.63
 set small_pitch [snap 6.0 0 $macro_step]
 set sorter_gap 20.0
 set west_stack_x [snap [expr {$payload_b_x + $big_width}] $core_x $site]
 set east_stack_x [snap [expr {$west_stack_x + $small_width + $sorter_gap}] $core_x $site]
-set stack_y [snap [expr {$core_y + ($core_height - 4 * $small_pitch) / 2}] $core_y $macro_step]
+set stack_y [snap [expr {[column_y 1] + (46.8 - 4 * $small_pitch) / 2}] $core_y $macro_step]
 for {set k 0} {$k < 4} {incr k} {
   set y [expr {$stack_y + (3 - $k) * $small_pitch}]
   place_macro -macro_name [find_macro "g_slot\[$k\].u_edit_list.u_ram"] \

@@ -37,7 +37,8 @@ module prw_stage (
 
   // SLOT STATE
   logic [SLOTS-1:0]        released_q;
-  logic [SLOTS-1:0][3:0]   staged_q;
+  logic [SLOTS-1:0][3:0]   staged_base_q;           // staged bits without the last cycle's writes
+  logic [SLOTS-1:0][3:0]   staged_now;
   logic [SLOTS-1:0]        free_next;
   logic [SLOTS-1:0]        slot_allocated;
   logic [SLOTS-1:0]        slot_released;
@@ -45,7 +46,7 @@ module prw_stage (
   logic [5:0]              credit_q;
   logic [5:0]              credit_next;
 
-  assign staged = staged_q;
+  assign staged = staged_now;
 
   // Slots are handed out in turn, so the next one was allocated 32 commits ago. A slot is free
   // once released with all four beats staged, which is also its state after reset.
@@ -55,7 +56,7 @@ module prw_stage (
     for (int s = 0; s < SLOTS; s++) begin
       slot_allocated[s] = stage_alloc & (stage_slot == 5'(s));
       slot_released[s] = slot_release & (slot_release_slot == 5'(s));
-      free_next[s] = released_q[s] & (&staged_q[s]);
+      free_next[s] = released_q[s] & (&staged_now[s]);
     end
   end
 
@@ -70,7 +71,6 @@ module prw_stage (
   logic [SKID-1:0][1:0]    skid_beat_q;
   logic [SKID-1:0][511:0]  skid_data_q;
   logic [SKID-1:0]         skid_gclk;
-  logic [SKID-1:0]         skid_valid_next;
   logic [SKID-1:0]         skid_bank_next;
   logic [SKID-1:0]         load_candidate;
   logic [SKID-1:0]         drain_candidate;
@@ -78,17 +78,13 @@ module prw_stage (
 
   logic [1:0]              pin_beat;
   logic [1:0]              offer_q;                 // entry offered by each pair, 1 for the upper one
-  logic [1:0]              offer_next;
   logic [1:0][518:0]       offer;
   logic [1:0]              drain_valid_q;           // a pair offers a beat of this bank
-  logic [1:0]              drain_valid_next;
   logic [1:0]              drain_pair_q;            // the pair that this bank drains from
-  logic [1:0]              drain_pair_next;
   logic [1:0][518:0]       drain;
   logic [1:0]              wr_en;
   logic [1:0][5:0]         wr_addr;
   logic [1:0][511:0]       wr_data;
-  logic [1:0]              write_taken;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -120,7 +116,6 @@ module prw_stage (
       wr_en[b] = pin_beat[b] | drain_valid_q[b];
       wr_addr[b] = pin_beat[b] ? {pb_rsp_tag, pb_rsp_beat[1]} : {drain[b][518:514], drain[b][513]};
       wr_data[b] = pin_beat[b] ? pb_rsp_data : drain[b][511:0];
-      write_taken[b] = wr_en[b] & ~rd_en[b];
     end
   end
 
@@ -150,10 +145,14 @@ module prw_stage (
     return {drain_pair, drain_valid, entry};
   endfunction
 
-  // The next skid state is worked out for each value of the two read enables, which then only
-  // pick one of the four, to keep the late reads off the offer logic.
+  // The next skid state is worked out for each value of the two read enables. All four are
+  // registered with the read enables, which pick one in the next cycle. The read enables come late
+  // from the planner at the other end of C2 and then only reach flops here.
   logic [3:0][SKID-1:0]    valid_after;
   logic [3:0][5:0]         offers_after;
+  logic [3:0][SKID-1:0]    valid_after_q;
+  logic [3:0][5:0]         offers_after_q;
+  logic [1:0]              rd_en_q;
 
   always_comb begin
     for (int e = 0; e < SKID; e++) begin
@@ -171,8 +170,8 @@ module prw_stage (
     end
   end
 
-  assign skid_valid_next = valid_after[rd_en];
-  assign {drain_pair_next, drain_valid_next, offer_next} = offers_after[rd_en];
+  assign skid_valid_q = valid_after_q[rd_en_q];
+  assign {drain_pair_q, drain_valid_q, offer_q} = offers_after_q[rd_en_q];
 
   // SKID ENTRIES
   // An entry loads every beat offered to it while it is free, so that the bank's read enable, which
@@ -221,54 +220,78 @@ module prw_stage (
   // RETURN CREDITS
   logic [4:0]              start_count_q;
   logic [2:0]              owed_q;
-  logic [2:0]              owed_next;
+  logic [3:0][2:0]         owed_after;
+  logic [3:0][2:0]         owed_after_q;
   logic                    start_credit;
   logic                    credit_send;
 
   // The four starting credits go out in cycles 16 to 19 after release.
   assign start_credit = (start_count_q >= 5'd15) & (start_count_q <= 5'd18);
   assign credit_send = start_credit | (owed_q != '0);
-  assign owed_next = owed_q + 3'(write_taken[0]) + 3'(write_taken[1]) - 3'(!start_credit && (owed_q != '0));
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] read;
+      read = 2'(r);
+      owed_after[r] = owed_q + 3'(wr_en[0] & ~read[0]) + 3'(wr_en[1] & ~read[1]) - 3'(!start_credit && (owed_q != '0));
+    end
+  end
+
+  assign owed_q = owed_after_q[rd_en_q];
+
+  // STAGED BITS
+  // A write taken in the last cycle is added to the registered bits here, for the same reason.
+  logic [1:0]              wr_en_q;
+  logic [1:0][5:0]         wr_addr_q;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int w = 0; w < 4; w++) begin
+        staged_now[s][w] = staged_base_q[s][w] | (wr_en_q[w % 2] & ~rd_en_q[w % 2] & (wr_addr_q[w % 2] == 6'(2 * s + w / 2)));
+      end
+    end
+  end
 
   // CONTROL REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       released_q <= '1;
-      staged_q <= '1;
+      staged_base_q <= '1;
+      wr_en_q <= '0;
+      rd_en_q <= '0;
       credit_q <= '0;
       stage_ready <= 1'b0;
       stage_slot <= '0;
       pb_req_valid <= 1'b0;
-      skid_valid_q <= '0;
-      offer_q <= '0;
-      drain_valid_q <= '0;
-      drain_pair_q <= '0;
+      valid_after_q <= '0;
+      offers_after_q <= '0;
       start_count_q <= '0;
-      owed_q <= '0;
+      owed_after_q <= '0;
       pb_rsp_credit <= 1'b0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         released_q[s] <= ~slot_allocated[s] & (released_q[s] | slot_released[s]);
-        for (int w = 0; w < 4; w++) begin
-          staged_q[s][w] <= (staged_q[s][w] & ~slot_allocated[s]) | (write_taken[w % 2] & (wr_addr[w % 2] == 6'(2 * s + w / 2)));
-        end
+        staged_base_q[s] <= staged_now[s] & ~{4{slot_allocated[s]}};
       end
+      wr_en_q <= wr_en;
+      rd_en_q <= rd_en;
       credit_q <= credit_next;
       stage_ready <= free_next[slot_next] & (credit_next != '0);
       stage_slot <= slot_next;
       pb_req_valid <= stage_alloc;
 
-      skid_valid_q <= skid_valid_next;
-      offer_q <= offer_next;
-      drain_valid_q <= drain_valid_next;
-      drain_pair_q <= drain_pair_next;
+      valid_after_q <= valid_after;
+      offers_after_q <= offers_after;
 
       if (start_count_q != 5'd31) begin
         start_count_q <= start_count_q + 5'd1;
       end
-      owed_q <= owed_next;
+      owed_after_q <= owed_after;
       pb_rsp_credit <= credit_send;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_addr_q <= wr_addr;
   end
 
   always_ff @(posedge clk) begin
