@@ -182,8 +182,13 @@ Edit-list entry (28 bits): opcode in bits 1:0, offset in 10:2, length in
 19:11, bits 27:20 written as 0.
 
 Every macro input is driven from a register in the wrapper, placed at the
-macro's pin edge. Reads win over writes at a wrapper. A writer holds its
-write until the wrapper reports it done.
+macro's pin edge. The 64x256 wrappers are the exception for the enable
+and address: the read and write requests are registered as they arrive,
+and one gate forms the macro's enable, write enable and
+address from them. The planner decides its reads late in the issue
+cycle, so the read register may then stand between the planner and the
+macro. Reads win over writes at a wrapper. A writer holds its write
+until the wrapper reports it done.
 
 Floorplan
 ---------

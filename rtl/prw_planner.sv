@@ -210,7 +210,11 @@ module prw_planner #(
   end
 
   // COMMIT ENTRIES
+  // The head pointer selects from every entry table, so it is kept in copies, one for each group
+  // of loads. A single register needed 260 ps of buffers to reach its loads.
   logic [1:0]              head_q;
+  (* keep *) logic [CANDS-1:0][1:0] head_table_q;  // plan table select, one for each candidate
+  (* keep *) logic [5:0][1:0] head_copy_q;
   logic [1:0]              tail_q;
   logic [1:0]              build_entry_q;
   logic [ENTRIES-1:0]      entry_valid_q;
@@ -234,7 +238,7 @@ module prw_planner #(
 
   always_comb begin
     logic [1:0] entry;
-    entry = head_q;
+    entry = head_copy_q[0];
     for (int a = 0; a < ENTRIES; a++) begin
       age_entry[a] = entry;
       entry = next_entry(entry);
@@ -259,10 +263,12 @@ module prw_planner #(
   logic [3:0]              head_words;
 
   always_comb begin
-    head_cand = table_q[head_q];
-    head_ready = entry_valid_q[head_q] & entry_built_q[head_q];
-    head_count = entry_count_q[head_q];
-    head_words = entry_words_q[head_q];
+    for (int j = 0; j < CANDS; j++) begin
+      head_cand[j] = table_q[head_table_q[j]][j];
+    end
+    head_ready = entry_valid_q[head_copy_q[1]] & entry_built_q[head_copy_q[1]];
+    head_count = entry_count_q[head_copy_q[1]];
+    head_words = entry_words_q[head_copy_q[1]];
   end
 
   // NEXT COMMIT OPENING
@@ -272,7 +278,7 @@ module prw_planner #(
   logic                    open_fits;
 
   always_comb begin
-    open_entry = next_entry(head_q);
+    open_entry = next_entry(head_copy_q[1]);
     open_cand = entry_first_q[open_entry][0];
     open_fits = entry_valid_q[open_entry] & entry_built_q[open_entry] & entry_open_fits_q[open_entry];
   end
@@ -312,7 +318,7 @@ module prw_planner #(
   always_comb begin
     read_order[0] = cand_q;
     read_order[1] = cand_q + 5'd1;
-    head_first = entry_first_q[head_q];
+    head_first = entry_first_q[head_copy_q[2]];
     if (look_valid_q) begin
       window[0] = look_q[0];
       window[1] = look_q[1];
@@ -320,7 +326,7 @@ module prw_planner #(
     end else begin
       window[0] = cand_q[0] ? head_first[1] : head_first[0];
       window[1] = cand_q[0] ? head_first[2] : head_first[1];
-      window_pair = entry_first_pair[head_q][cand_q[0]];
+      window_pair = entry_first_pair[head_copy_q[2]][cand_q[0]];
     end
     window[2] = ahead_cand[0];
     window[3] = ahead_cand[1];
@@ -473,10 +479,10 @@ module prw_planner #(
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      head_word_held[w] = word_held(2'(w), head_q, bank_valid_q, bank_entry_q, bank_word_q);
+      head_word_held[w] = word_held(2'(w), head_copy_q[3], bank_valid_q, bank_entry_q, bank_word_q);
     end
     for (int k = 0; k < SLOTS; k++) begin
-      head_payload_held[k] = pay_valid_q[k] & ~pay_recent_q[k] & (pay_entry_q[k] == head_q);
+      head_payload_held[k] = pay_valid_q[k] & ~pay_recent_q[k] & (pay_entry_q[k] == head_copy_q[3]);
     end
   end
 
@@ -633,8 +639,8 @@ module prw_planner #(
   assign pack_valid = issue_first;
   assign pack_complete = complete_count;
   assign pack_end = last_issue;
-  assign pack_bytes = entry_bytes_q[head_q];
-  assign pack_handle = entry_handle_q[head_q];
+  assign pack_bytes = entry_bytes_q[head_copy_q[5]];
+  assign pack_handle = entry_handle_q[head_copy_q[5]];
 
   // STILL NEEDED AFTER THIS CYCLE
   // Each outcome of the pair decision gets its own set, and the decision picks one at the read
@@ -694,7 +700,7 @@ module prw_planner #(
         end
       end
       for (int c = 0; c < 3; c++) begin
-        stage_case_free[b][c] = ~bank_valid_q[b] | ((bank_entry_q[b] == head_q) & ~need_words_case[c][bank_word_q[b]]);
+        stage_case_free[b][c] = ~bank_valid_q[b] | ((bank_entry_q[b] == head_copy_q[4]) & ~need_words_case[c][bank_word_q[b]]);
       end
       stage_bank_free[b] = stage_case_free[b][issue_case];
       stage_rd_en[b] = stage_target[b] & stage_bank_free[b] &
@@ -721,7 +727,7 @@ module prw_planner #(
         end
       end
       for (int c = 0; c < 3; c++) begin
-        pay_case_free[k][c] = ~pay_valid_q[k] | ((pay_entry_q[k] == head_q) & ~need_payload_case[c][k]);
+        pay_case_free[k][c] = ~pay_valid_q[k] | ((pay_entry_q[k] == head_copy_q[4]) & ~need_payload_case[c][k]);
       end
       pay_rd_en[k] = pay_target[k] & pay_case_free[k][issue_case];
       if (first_valid & (pay_target_entry[k] == tail_q)) begin
@@ -751,6 +757,8 @@ module prw_planner #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= '0;
+      head_table_q <= '0;
+      head_copy_q <= '0;
       tail_q <= '0;
       build_entry_q <= '0;
       entry_valid_q <= '0;
@@ -837,18 +845,24 @@ module prw_planner #(
       if (last_issue) begin
         entry_valid_q[head_q] <= 1'b0;
         head_q <= next_entry(head_q);
+        for (int j = 0; j < CANDS; j++) begin
+          head_table_q[j] <= next_entry(head_table_q[j]);
+        end
+        for (int c = 0; c < 6; c++) begin
+          head_copy_q[c] <= next_entry(head_copy_q[c]);
+        end
         cand_q <= 5'(open_take);
         piece_q <= '0;
         acc_q <= open_take ? 10'(open_cand.length) : 10'd0;
         word_base_q <= word_base_q + 6'(head_words);
         // a word still held for the retiring commit must not look held to the next user of its entry
         for (int b = 0; b < 2; b++) begin
-          if ((stage_rd_en[b] ? stage_target_entry[b] : bank_entry_q[b]) == head_q) begin
+          if ((stage_rd_en[b] ? stage_target_entry[b] : bank_entry_q[b]) == head_copy_q[5]) begin
             bank_valid_q[b] <= 1'b0;
           end
         end
         for (int k = 0; k < SLOTS; k++) begin
-          if ((pay_rd_en[k] ? pay_target_entry[k] : pay_entry_q[k]) == head_q) begin
+          if ((pay_rd_en[k] ? pay_target_entry[k] : pay_entry_q[k]) == head_copy_q[5]) begin
             pay_valid_q[k] <= 1'b0;
           end
         end
@@ -945,6 +959,12 @@ module prw_planner #(
       end
       if (first_valid) begin
         assert (!entry_valid_q[tail_q] || (last_issue && head_q == tail_q));
+      end
+      for (int j = 0; j < CANDS; j++) begin
+        assert (head_table_q[j] == head_q);
+      end
+      for (int c = 0; c < 6; c++) begin
+        assert (head_copy_q[c] == head_q);
       end
     end
   end

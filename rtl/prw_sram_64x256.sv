@@ -12,38 +12,37 @@ module prw_sram_64x256 (
   output logic [255:0] rd_data
 );
 
-  logic         write_taken;
-  logic         chip_enable;
-  logic         write_enable;
-  logic [5:0]   address;
+  logic         read_q;
+  logic [5:0]   read_address_q;
+  logic         write_q;
+  logic [5:0]   write_address_q;
   logic [255:0] write_data;
   logic         data_clk;
 
-  // READ WINS
-  assign write_taken = wr_en & ~rd_en;
-
-  // MACRO INPUT REGISTERS
+  // REQUEST REGISTERS
+  // The read enable is decided late in the cycle, at the planner. It goes straight into a register,
+  // and the macro enables and address are formed after the registers, so that the register can stand
+  // between the planner and the macro. A read wins over a write in the same cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chip_enable <= 1'b0;
-      write_enable <= 1'b0;
-      wr_done <= 1'b0;
+      read_q <= 1'b0;
+      write_q <= 1'b0;
     end else begin
-      chip_enable <= rd_en | wr_en;
-      write_enable <= write_taken;
-      wr_done <= write_taken;
+      read_q <= rd_en;
+      write_q <= wr_en;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_en | wr_en) begin
-      address <= rd_en ? rd_addr : wr_addr;
-    end
+    read_address_q <= rd_addr;
+    write_address_q <= wr_addr;
   end
+
+  assign wr_done = write_q & ~read_q;
 
   // WRITE DATA
   // The data register loads on every write request, taken or not, because the macro writes only
-  // with write_enable. The read enable then stays out of the clock-gate enable, which must settle
+  // with we_in. The read enable then stays out of the clock-gate enable, which must settle
   // ahead of the early clock at the gate.
   prw_clock_gate u_data_gate (
     .clk     (clk),
@@ -59,9 +58,9 @@ module prw_sram_64x256 (
   // MACRO
   fakeram7_64x256 u_ram (
     .clk     (clk),
-    .ce_in   (chip_enable),
-    .we_in   (write_enable),
-    .addr_in (address),
+    .ce_in   (read_q | write_q),
+    .we_in   (wr_done),
+    .addr_in (read_q ? read_address_q : write_address_q),
     .wd_in   (write_data),
     .rd_out  (rd_data)
   );
