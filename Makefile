@@ -67,6 +67,11 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 SPEF_DIR ?=
 CORNER_SPEF = $(if $(SPEF_DIR),SPEF_FILE=$(SPEF_DIR)/$$corner.spef)
 
+# The [power] feed points of signoff/prw.toml, from the floorplan's grid.
+.PHONY: power-sources
+power-sources:
+	ODB_FILE=$(RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/power_sources.tcl
+
 .PHONY: scan-sim
 scan-sim:
 	scripts/scan_shift_sim.py $(PLACED_ODB) --work $(WORK_HOME)/scan_sim

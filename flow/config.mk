@@ -92,3 +92,7 @@ export MAX_ROUTING_LAYER = M7
 # The stock metrics report takes minutes a stage at this size. Timing is reported on its own instead.
 export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+
+# FINISH
+# The kit has no layout of the fakeram macros, only their abstracts, so the GDS holds them as empty cells.
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -144,3 +144,39 @@ its record gives at FF. TNS is in ns.
      - not run
      - 19,812
      - grt_01_first_route.rst
+   * - place 11
+     - detailed placement
+     - -140
+     - -7.3
+     - +18.2
+     - none reported (global placement diverged at 21%)
+     - not run
+     - 17,563
+     - place_11_staging_reads.rst
+   * - cts 02
+     - clock tree on placement 11
+     - -168 (flow repair)
+     - -48.1 (flow repair)
+     - -42.9 (flow repair, FF)
+     - not run
+     - not run
+     - 19,605
+     - cts_02_gate_clones.rst
+   * - place 12
+     - detailed placement
+     - -8.9
+     - -0.012
+     - +21.4
+     - none reported (global placement diverged at 21%)
+     - not run
+     - 17,516
+     - place_12_head_copies.rst
+   * - place 12b
+     - setup repair, stopped
+     - -1,193 in repair
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - place_12_head_copies.rst
