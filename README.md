@@ -13,21 +13,22 @@ output-FIFO macros).
 
 The design is **not signed off**. The RTL, testbench, constraints, scan
 chains and the flow through placement are in place, the function
-targets are met and the outline is frozen. Setup at placement is 112 ps
-short of the period (the target is 50 ps), on the planner's staging
-read decisions into the staging control. The first clock tree
-(`runs/cts_01_first_tree.rst`) misses its slew, skew and gate-enable
-targets. The first global route (`runs/grt_01_first_route.rst`) still
-overflowed at the east edge of the PB payload column, so detailed
-routing, GDS and the whole sign-off run are still to come. `signoff/pending` lists every
-open item with its figure.
+targets are met and the outline is frozen. Placement 12
+(`runs/place_12_head_copies.rst`) is 8.9 ps short of the period at SS,
+inside the 50 ps allowed at placement. The clock trees so far
+(`runs/cts_01_first_tree.rst`, `runs/cts_02_gate_clones.rst`) miss
+their slew, skew and gate-enable targets: the output FIFO and the
+return path gate large registers with enables that come from input
+ports late in the cycle. `signoff/pending` lists every open item with
+its figure.
 
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit a5e5d20. Layout figures come from placement 08a
-(`runs/place_08_frozen_outline.rst`), at SS in `func` with scan flops,
-OCV and uncertainty, on ideal clocks.
+on commit 3fe01d4. Layout figures come from placement 12
+(`runs/place_12_head_copies.rst`, commit 3fe01d4), at SS in `func` with
+scan flops, OCV and uncertainty, on ideal clocks, unless a row names
+another run.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -35,32 +36,34 @@ OCV and uncertainty, on ideal clocks.
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | met |
 | Testbench runs | all pass, under 40 s | 12 of 12 pass | met |
 | Line and branch coverage | 90% each | 99.85% and 99.53% | met |
-| Mutants caught | 85% and 70% (control) | 30 of 30 and 17 of 20 | met |
+| Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | met |
 | Synthesized cells | 150,000 at most | 121,214 at placement 05 (first synthesis 176,914) | met |
-| Placed cells | about 50,000 planned | 133,453 and 10,146 taps | missed |
-| Setup WNS at placement | -50 ps or better | -112 ps | missed |
-| Hold at placement, SS, ideal clocks | 0 ps or better | +14.8 ps | met |
-| SLVT share | at most 28% | 5.0% of placed cells | met |
-| Utilization | 56% | 56.0% | met |
+| Placed cells | about 50,000 planned | 132,161 and 10,120 taps | missed |
+| Setup WNS at placement | -50 ps or better | -8.9 ps (TNS -0.012 ns) | met |
+| Hold at placement, SS, ideal clocks | 0 ps or better | +21.4 ps | met |
+| SLVT share | at most 28% | 4.6% of placed cells | met |
+| Utilization | 56% | 55.8% | met |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | met |
-| Scan | 15 core chains within 1%, one ring chain | 1212 to 1213 flops, ring chain 67, shift simulation 16 of 16 | met |
+| Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | met |
 | Packer lanes (`PACKER_LANES`) | 1 to 2 | 2 (one lane gives 112 Mpps) | met |
-| Clock slew at every tree pin | at most 80 ps | 139.8 ps (cts 01) | missed |
-| Hold-buffer area | under 10% | 5.15% (cts 01, 14,006 cells) | met |
+| Clock slew at every tree pin | at most 80 ps | 94.5 ps at SS (cts 02) | missed |
+| Hold-buffer area | under 10% | 4.19% (cts 02, 11,273 cells) | met |
 | Global route overflow | none | 50 gcells after 25 extra iterations (grt 01, stopped) | missed |
 | Detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | open |
 
 The outline is frozen at a die of 358.3 x 224.1 um (80,297 um2) and a
 core of 354.0 x 219.8 um (77,813 um2). It holds the 25,600 um2 of macros
 and the 17,946 um2 of cells and taps placed in placement 05 at 56%, and
-placement 08a measured 56.0%.
+placement 12 measured 55.8%.
 
 Known weaknesses:
 
-- Three control mutants survive, and no check from the specification
-  catches them. Probes in a scratch copy of the bench showed the age
-  order of payload reads between waiting commits never coming into play,
-  and the register error bit always taking the same value. The planner's
+- Control mutants survive, and no check from the specification catches
+  them: two of twenty at commit 3fe01d4 (the age order of payload reads
+  and the planner's room test), and in an earlier draw also the register
+  error bit. Probes in a scratch copy of the bench showed the age order
+  of payload reads between waiting commits never coming into play, and
+  the register error bit always taking the same value. The planner's
   room test at a backlog of exactly five words, inverted, delays one
   issue by a cycle between back-to-back commits (206.2 against
   206.5 Mpps), which neither document bounds. These are probes, not
@@ -68,9 +71,12 @@ Known weaknesses:
 - The latency target holds for a commit whose commands were accepted at
   least eight cycles earlier, as the interface states. A commit right
   behind its commands measures 19 cycles.
-- Global placement diverged in two of five runs with the same settings
-  (`runs/place_06_divergence.rst`). The flow has no guard, so such a run
-  shows only as a long global placement and failed timing.
+- Global placement diverges after its second timing pass in most runs,
+  placements 11 and 12 included (`runs/place_06_divergence.rst`). The
+  placer then goes back to its snapshot at about 21% overflow. Placement
+  12 met its target from there, and a run without the timing passes was
+  far worse (placement 12b), so the flow keeps them and has no other
+  guard.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
   runs on the synthesized netlist with the kit's cell models.
