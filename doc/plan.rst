@@ -413,6 +413,12 @@ Scan is full and uses 16 chains:
   global placement.
 - Clock gates are `ICGx1_ASAP7_75t_R` behind `prw_clock_gate`, with
   their test enable on `scan_en`, so every gated clock runs in shift.
+  A gate is clocked ahead of its registers, so no gate takes an enable
+  that comes late in the cycle from a port. The output FIFO's spare and
+  output registers, whose loads follow `out_ready`, hold by a select.
+  The 64x256 wrappers' write-data registers load in every cycle, since
+  the macro writes only with its registered write enable, and a free
+  skid entry loads the return pins in every cycle.
 
 The clock trees are planned as follows:
 

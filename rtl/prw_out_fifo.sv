@@ -58,7 +58,6 @@ module prw_out_fifo (
   logic         spare_front;
   logic [5:0]   spare_entry;              // a delayed word is always the one before write_word
   logic [511:0] spare_data;
-  logic         spare_clock;
   logic         spare_load;
   logic         spare_room;
   logic         front_valid;
@@ -71,7 +70,6 @@ module prw_out_fifo (
   logic         out_valid_q;
   logic         out_free;
   logic         out_load;
-  logic         out_clock;
   logic         older_empty;
   logic         take_front;
   logic         take_macro;
@@ -214,15 +212,12 @@ module prw_out_fifo (
   end
 
   // SPARE
-  prw_clock_gate u_spare_gate (
-    .clk     (clk),
-    .enable  (spare_load),
-    .scan_en (scan_en),
-    .gclk    (spare_clock)
-  );
-
-  always_ff @(posedge spare_clock) begin
-    spare_data <= word_data;
+  // The spare and output registers hold by a select, not by a clock gate. Their loads depend on
+  // out_ready, which arrives late in the cycle, and a gate is clocked ahead of its registers.
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_data <= word_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -238,18 +233,13 @@ module prw_out_fifo (
   end
 
   // OUTPUT REGISTER
-  prw_clock_gate u_output_gate (
-    .clk     (clk),
-    .enable  (out_load),
-    .scan_en (scan_en),
-    .gclk    (out_clock)
-  );
-
-  always_ff @(posedge out_clock) begin
-    out_data <= next_data;
-    out_bytes <= next_bytes;
-    out_end <= next_end;
-    out_handle <= next_handle;
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data <= next_data;
+      out_bytes <= next_bytes;
+      out_end <= next_end;
+      out_handle <= next_handle;
+    end
   end
 
   always_ff @(posedge clk) begin

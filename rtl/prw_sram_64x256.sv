@@ -17,7 +17,6 @@ module prw_sram_64x256 (
   logic         write_q;
   logic [5:0]   write_address_q;
   logic [255:0] write_data;
-  logic         data_clk;
 
   // REQUEST REGISTERS
   // The read enable is decided late in the cycle, at the planner. It goes straight into a register,
@@ -41,17 +40,11 @@ module prw_sram_64x256 (
   assign wr_done = write_q & ~read_q;
 
   // WRITE DATA
-  // The data register loads on every write request, taken or not, because the macro writes only
-  // with we_in. The read enable then stays out of the clock-gate enable, which must settle
-  // ahead of the early clock at the gate.
-  prw_clock_gate u_data_gate (
-    .clk     (clk),
-    .enable  (wr_en),
-    .scan_en (scan_en),
-    .gclk    (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // The data register loads every cycle. The macro writes only with we_in, which is registered with
+  // the data, so only the data of a request cycle is ever written. A clock gate would take the write
+  // request as its enable, which comes from the return pins late in the cycle, and be clocked ahead
+  // of the registers.
+  always_ff @(posedge clk) begin
     write_data <= wr_data;
   end
 

@@ -174,12 +174,13 @@ module prw_stage (
   assign {drain_pair_q, drain_valid_q, offer_q} = offers_after_q[rd_en_q];
 
   // SKID ENTRIES
-  // An entry loads every beat offered to it while it is free, so that the bank's read enable, which
-  // decides whether the beat is kept, stays out of the clock-gate enable.
+  // A free entry loads the pins in every cycle, and holds a beat only once it is valid. The pins and
+  // the read enables, which decide whether a beat is kept, then stay out of the clock-gate enable,
+  // which must settle ahead of the early clock at the gate.
   for (genvar e = 0; e < SKID; e++) begin : g_skid
     prw_clock_gate u_gate (
       .clk     (clk),
-      .enable  (load_candidate[e] & ~skid_valid_q[e]),
+      .enable  (~skid_valid_q[e]),
       .scan_en (scan_en),
       .gclk    (skid_gclk[e])
     );
