@@ -430,6 +430,11 @@ The clock trees are planned as follows:
   60 ps before the clock pins of their own wrapper registers, which
   covers the macro input hold by skew rather than delay cells (see Hold
   and B0 margins).
+- A gate that drives more than 40 registers is split before the tree
+  is built into ICGx4 clones of at most 20 registers, grouped by
+  location. The tree builder balances each gated group below its gate,
+  so a large group would put its gate far up the tree, and the enable
+  would lose the delay of the subtree below it.
 - The slew is at most 80 ps at every pin of a tree (buffers, clock
   gates and clock pins) at every corner and in both modes, and at most
   60 ps at register clock pins at TT. The tree is built to meet 80 ps at
