@@ -14,7 +14,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # (200 to 260 ps in clock tree 01). Every gate with more than 40 registers is split into clones of at
 # most 20 registers each, the tree builder's cluster size, grouped by location and placed at their
 # centre, so that the subtree below each clone is one buffer deep. The clones share the enable and
-# test enable of the original gate, and are ICGx4.
+# test enable of the original gate. Every gate becomes an ICGx4, since an ICGx1 that drives a buffer
+# tens of microns away breaks the clock slew limit (152.8 ps in clock tree 03).
 set block [ord::get_db_block]
 set group_size 20
 set clone_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -58,8 +59,8 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  if {[llength $sinks] <= 40} continue
   $gate swapMaster $clone_master
+  if {[llength $sinks] <= 40} continue
   set groups [location_groups $sinks $group_size]
   set index 0
   foreach members $groups {
