@@ -180,3 +180,21 @@ its record gives at FF. TNS is in ns.
      - not run
      - not reached
      - place_12_head_copies.rst
+   * - cts 03
+     - clock tree on placement 12
+     - -186 (flow repair)
+     - -47.2 (flow repair)
+     - -37.3 (flow repair, FF)
+     - not run
+     - not run
+     - 19,839
+     - cts_03_placement_12.rst
+   * - grt 02
+     - global route on cts 03
+     - not measured
+     - not measured
+     - not measured
+     - none, after 11 extra iterations
+     - not run
+     - 19,839
+     - cts_03_placement_12.rst
