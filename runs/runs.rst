@@ -198,3 +198,21 @@ its record gives at FF. TNS is in ns.
      - not run
      - 19,839
      - cts_03_placement_12.rst
+   * - place 13
+     - detailed placement
+     - -28.1
+     - -1.31
+     - +16.4
+     - none reported (global placement diverged at 22%)
+     - not run
+     - 17,794
+     - cts_04_no_late_gates.rst
+   * - cts 04
+     - clock tree on placement 13
+     - -75 (flow repair)
+     - -40.0 (flow repair)
+     - +10.0 (flow repair, FF)
+     - not run
+     - not run
+     - 19,768
+     - cts_04_no_late_gates.rst
