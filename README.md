@@ -16,10 +16,9 @@ chains and the flow through placement are in place, the function
 targets are met and the outline is frozen. Placement 12
 (`runs/place_12_head_copies.rst`) is 8.9 ps short of the period at SS,
 inside the 50 ps allowed at placement. The clock trees so far
-(`runs/cts_01_first_tree.rst`, `runs/cts_02_gate_clones.rst`) miss
-their slew, skew and gate-enable targets: the output FIFO and the
-return path gate large registers with enables that come from input
-ports late in the cycle. `signoff/pending` lists every open item with
+(`runs/cts_04_no_late_gates.rst` is the latest) miss their slew and
+macro-window targets, and their skew costs setup. Global route 02 has
+no overflow. `signoff/pending` lists every open item with
 its figure.
 
 ## Targets and results
@@ -46,9 +45,10 @@ another run.
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | met |
 | Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | met |
 | Packer lanes (`PACKER_LANES`) | 1 to 2 | 2 (one lane gives 112 Mpps) | met |
-| Clock slew at every tree pin | at most 80 ps | 94.5 ps at SS (cts 02) | missed |
-| Hold-buffer area | under 10% | 4.19% (cts 02, 11,273 cells) | met |
-| Global route overflow | none | 50 gcells after 25 extra iterations (grt 01, stopped) | missed |
+| Clock slew at every tree pin | at most 80 ps | 107.9 ps at SS (cts 04, placement 13) | missed |
+| Flop skew at FF | none set; hold and B0 depend on it | 133.1 ps (cts 04) | open |
+| Hold-buffer area | under 10% | 3.60% (cts 04, 9,748 cells) | met |
+| Global route overflow | none | none (grt 02, on cts 03) | met |
 | Detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | open |
 
 The outline is frozen at a die of 358.3 x 224.1 um (80,297 um2) and a
