@@ -87,6 +87,11 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# A global route left with a few overflowing gcells still goes on to detailed routing, which can clear
+# them, so that the sign-off run shows what is left. Setup and hold are repaired on the built tree, and
+# the repair at global route is left out to keep the run short.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPORTS
 # The stock metrics report takes minutes a stage at this size. Timing is reported on its own instead.
