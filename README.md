@@ -96,6 +96,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
 | `make early` | `signoff run --early` on a placed database |
+| `make power-sources` | prints the feed points of `signoff/prw.toml` from the floorplan's grid |
+| `make signoff` | the flow to GDS, the whole `signoff run` with `--record`, and the project's own checks |
 | `make check-vt`, `check-hold-buffers`, `check-clock-slew`, `check-clock-tree`, `b0-gap`, `x-check` | the project's own checks on the final database (`x-check` on the synthesized netlist) |
 
 `build/` holds every run's output and is never committed.
