@@ -60,3 +60,14 @@ and the ungated write-data registers are the latest sinks of the tree
 (572 ps at SS, against 401 ps for the earliest flops). The tree's
 latency spread, its leaf-buffer slews and the macro window are the
 next work. Placement 13 was not routed.
+
+Clock tree 05 tried to keep the tree balanced: the same placement, the
+tree builder buffering its wires every 60 um while it builds
+(`-distance_between_buffers 60`), and no repeaters added after it. The
+leaf nets were then left long, and the tree was far worse::
+
+   worst clock slew 335.9 ps, 232 pins over 80 ps       (SS func)
+   core_clk flops: insertion 416.4 to 610.0 ps, skew 193.6 ps   (SS)
+
+Both changes were taken back. The flow's repair after tree 05 ended at
+-70 ps with 11,056 hold cells, against -75 ps and 9,748 after tree 04.

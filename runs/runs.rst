@@ -216,3 +216,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - 19,768
      - cts_04_no_late_gates.rst
+   * - cts 05
+     - clock tree on placement 13, taken back
+     - -70 (flow repair)
+     - -41.4 (flow repair)
+     - +10.0 (flow repair, FF)
+     - not run
+     - not run
+     - not measured
+     - cts_04_no_late_gates.rst
