@@ -71,3 +71,11 @@ leaf nets were then left long, and the tree was far worse::
 
 Both changes were taken back. The flow's repair after tree 05 ended at
 -70 ps with 11,056 hold cells, against -75 ps and 9,748 after tree 04.
+
+Clock tree 06 added `-obstruction_aware`, since the buffers that the
+tree builder moves off the macro columns leave the long leaf nets. The
+tool reports the option as obsolete, and the tree and repair came out
+exactly as in tree 04::
+
+   [WARNING CTS-0128] -obstruction_aware is obsolete.
+    final | ... |  -75.394 | ... | u_out_fifo.word_count[7]/D
