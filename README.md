@@ -9,7 +9,7 @@ second. It is built in ASAP7 at 1.0 GHz as one flat block with 24 SRAM
 macros (8 edit-list banks, 8 payload banks, 4 head-staging and 4
 output-FIFO macros).
 
-![placed design](doc/place.png)
+![placed design, placement 12](doc/place.png)
 
 The design is **not signed off**. The RTL, testbench, constraints, scan
 chains and the flow through placement are in place, the function
