@@ -225,3 +225,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - cts_04_no_late_gates.rst
+   * - drt 01
+     - detailed route on grt 02, not finished
+     - not measured
+     - not measured
+     - not measured
+     - none at global route
+     - 31,461 after pass 2
+     - 19,839
+     - drt_01_first_detailed_route.rst

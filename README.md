@@ -18,7 +18,9 @@ targets are met and the outline is frozen. Placement 12
 inside the 50 ps allowed at placement. The clock trees so far
 (`runs/cts_04_no_late_gates.rst` is the latest) miss their slew and
 macro-window targets, and their skew costs setup. Global route 02 has
-no overflow. `signoff/pending` lists every open item with
+no overflow, but its detailed route (`runs/drt_01_first_detailed_route.rst`)
+converged slowly and has not given a routed database, so the GDS and
+the whole sign-off run are still to come. `signoff/pending` lists every open item with
 its figure.
 
 ## Targets and results
@@ -49,7 +51,8 @@ another run.
 | Flop skew at FF | none set; hold and B0 depend on it | 133.1 ps (cts 04) | open |
 | Hold-buffer area | under 10% | 3.60% (cts 04, 9,748 cells) | met |
 | Global route overflow | none | none (grt 02, on cts 03) | met |
-| Detailed routing, DRC, LVS, IR drop, power | sign-off | not run yet | open |
+| Detailed routing | no violation | 31,461 after pass 2 of detailed route 01, not finished | open |
+| DRC, LVS, IR drop, power, whole sign-off run | sign-off | not run yet, no routed database | open |
 
 The outline is frozen at a die of 358.3 x 224.1 um (80,297 um2) and a
 core of 354.0 x 219.8 um (77,813 um2). It holds the 25,600 um2 of macros
