@@ -231,6 +231,6 @@ its record gives at FF. TNS is in ns.
      - not measured
      - not measured
      - none at global route
-     - 31,461 after pass 2
+     - 12,060 after pass 3
      - 19,839
      - drt_01_first_detailed_route.rst
