@@ -79,3 +79,29 @@ exactly as in tree 04::
 
    [WARNING CTS-0128] -obstruction_aware is obsolete.
     final | ... |  -75.394 | ... | u_out_fifo.word_count[7]/D
+
+Clock tree 07 kept the repeaters and then balanced the leaves: every
+core_clk leaf buffer that drives registers and arrived early against
+the 95th percentile of the leaves at SS got BUFx4 stages in front of
+it::
+
+   Leaf balance: 2434 leaves from 392.6 to 526.0 ps at SS, target 489.1 ps, 3606 stages added
+
+It was worse on every count than tree 04, and was taken back. The
+early leaves were mostly capture points that the late launches needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow's repair
+     - Clock tree 04
+     - Clock tree 07
+   * - setup before repair
+     - -84 ps, 1,694 endpoints
+     - -97 ps, 1,792 endpoints
+   * - setup after repair
+     - -75 ps, TNS -40.0 ns
+     - -86 ps, TNS -50.3 ns
+   * - hold cells
+     - 9,748, all repaired
+     - 11,051, -38.7 ps left

@@ -234,3 +234,12 @@ its record gives at FF. TNS is in ns.
      - 12,060 after pass 3
      - 19,839
      - drt_01_first_detailed_route.rst
+   * - cts 07
+     - clock tree on placement 13, taken back
+     - -86 (flow repair)
+     - -50.3 (flow repair)
+     - -38.7 (flow repair, FF)
+     - not run
+     - not run
+     - not measured
+     - cts_04_no_late_gates.rst
