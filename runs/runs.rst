@@ -234,6 +234,15 @@ its record gives at FF. TNS is in ns.
      - 12,060 after pass 3
      - 19,839
      - drt_01_first_detailed_route.rst
+   * - cts 06
+     - clock tree on placement 13, the same as cts 04
+     - -75 (flow repair)
+     - -40.0 (flow repair)
+     - +10.0 (flow repair, FF)
+     - not run
+     - not run
+     - not measured
+     - cts_04_no_late_gates.rst
    * - cts 07
      - clock tree on placement 13, taken back
      - -86 (flow repair)
