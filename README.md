@@ -18,10 +18,10 @@ targets are met and the outline is frozen. Placement 12
 inside the 50 ps allowed at placement. The clock trees so far
 (`runs/cts_04_no_late_gates.rst` is the latest) miss their slew and
 macro-window targets, and their skew costs setup. Global route 02 has
-no overflow, but its detailed route (`runs/drt_01_first_detailed_route.rst`)
-converged slowly and has not given a routed database, so the GDS and
-the whole sign-off run are still to come. `signoff/pending` lists every open item with
-its figure.
+no overflow, but its detailed route
+(`runs/drt_01_first_detailed_route.rst`) converged slowly and has not
+given a routed database, so the GDS and the whole sign-off run are
+still to come. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ another run.
 | Throughput (`bench_mpps`) | at least 200 Mpps | 206.5 Mpps | met |
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | met |
 | Testbench runs | all pass, under 40 s | 12 of 12 pass | met |
-| Line and branch coverage | 90% each | 99.85% and 99.53% | met |
+| Line and branch coverage | 90% each | 99.85% and 99.52% | met |
 | Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | met |
 | Synthesized cells | 150,000 at most | 121,214 at placement 05 (first synthesis 176,914) | met |
 | Placed cells | about 50,000 planned | 132,161 and 10,120 taps | missed |
