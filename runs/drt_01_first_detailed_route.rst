@@ -23,6 +23,9 @@ router's violation count after each pass:
    * - 3
      - 12,060
      - 27 min
+   * - 4
+     - 8,315
+     - 19 min
 
 After the initial route the largest groups were end-of-line keep-outs
 on M2 (22,656), shorts on M2 (8,271) and spacing on M3 and M4::
@@ -31,7 +34,8 @@ on M2 (22,656), shorts on M2 (8,271) and spacing on M3 and M4::
    Short                0      2   8271    398   3421     80   3117 ...
    eolKeepOut           0      0  22656      0   5217      0   6314 ...
 
-Pass 2 took the count down by only 16% and pass 3 by 62%. The route had
+Pass 2 took the count down by only 16%, pass 3 by 62% and pass 4 by
+31%. The route had
 not finished when this record was written, so no routed database, GDS
 or whole sign-off run came of it. M2 carries 44% of its global-route
 capacity against 34 to 38% on M4 to M6 and 16% on M7, under the

@@ -231,7 +231,7 @@ its record gives at FF. TNS is in ns.
      - not measured
      - not measured
      - none at global route
-     - 12,060 after pass 3
+     - 8,315 after pass 4
      - 19,839
      - drt_01_first_detailed_route.rst
    * - cts 06
