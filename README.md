@@ -26,7 +26,7 @@ still to come. `signoff/pending` lists every open item with its figure.
 ## Targets and results
 
 Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 3fe01d4. Layout figures come from placement 12
+on the RTL of commit 61583e4, which is the latest. Layout figures come from placement 12
 (`runs/place_12_head_copies.rst`, commit 3fe01d4), at SS in `func` with
 scan flops, OCV and uncertainty, on ideal clocks, unless a row names
 another run.
@@ -36,7 +36,7 @@ another run.
 | Throughput (`bench_mpps`) | at least 200 Mpps | 206.5 Mpps | met |
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | met |
 | Testbench runs | all pass, under 40 s | 12 of 12 pass | met |
-| Line and branch coverage | 90% each | 99.85% and 99.52% | met |
+| Line and branch coverage | 90% each | 99.85% and 99.53% | met |
 | Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | met |
 | Synthesized cells | 150,000 at most | 121,214 at placement 05 (first synthesis 176,914) | met |
 | Placed cells | about 50,000 planned | 132,161 and 10,120 taps | missed |
@@ -62,7 +62,7 @@ placement 12 measured 55.8%.
 Known weaknesses:
 
 - Control mutants survive, and no check from the specification catches
-  them: two of twenty at commit 3fe01d4 (the age order of payload reads
+  them: two of twenty at commit 61583e4 (the age order of payload reads
   and the planner's room test), and in an earlier draw also the register
   error bit. Probes in a scratch copy of the bench showed the age order
   of payload reads between waiting commits never coming into play, and
