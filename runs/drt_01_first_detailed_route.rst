@@ -26,6 +26,12 @@ router's violation count after each pass:
    * - 4
      - 8,315
      - 19 min
+   * - 5
+     - 6,828
+     - 18 min
+   * - 6
+     - 5,963
+     - 16 min
 
 After the initial route the largest groups were end-of-line keep-outs
 on M2 (22,656), shorts on M2 (8,271) and spacing on M3 and M4::
@@ -34,11 +40,22 @@ on M2 (22,656), shorts on M2 (8,271) and spacing on M3 and M4::
    Short                0      2   8271    398   3421     80   3117 ...
    eolKeepOut           0      0  22656      0   5217      0   6314 ...
 
-Pass 2 took the count down by only 16%, pass 3 by 62% and pass 4 by
-31%. The route had
-not finished when this record was written, so no routed database, GDS
-or whole sign-off run came of it. M2 carries 44% of its global-route
+After pass 6 the rectangle-only rule made up most of what was left, on
+M2, M4 and M5, where the other kinds had nearly gone::
+
+   Viol/Layer          M2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       41     67      0    215      0     41      0      7
+   Rect Only         1301    241      0   1937      0   1843      0     39
+   Short               25     34      0     14      1      5      0      0
+
+Pass 2 took the count down by only 16%, pass 3 by 62%, and passes 4
+to 6 by 31, 18 and 13%. At that rate no pass count within reach ends at
+zero, so the route was stopped during pass 7, and no routed database,
+GDS or whole sign-off run came of it. M2 carries 44% of its global-route
 capacity against 34 to 38% on M4 to M6 and 16% on M7, under the
 platform's even layer adjustment of 0.25. The next route should move
 work off M2 and M3 with layer adjustments of its own, and be judged by
-the violation count after the first pass.
+the violation count after the first pass. The rectangle-only markers
+need their places from the router's report, which a stopped route does
+not write, to find whether they sit at the macro pins on M4 or at the
+M5 straps over the macros.

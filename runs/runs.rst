@@ -226,12 +226,12 @@ its record gives at FF. TNS is in ns.
      - not measured
      - cts_04_no_late_gates.rst
    * - drt 01
-     - detailed route on grt 02, not finished
+     - detailed route on grt 02, stopped in pass 7
      - not measured
      - not measured
      - not measured
      - none at global route
-     - 8,315 after pass 4
+     - 5,963 after pass 6
      - 19,839
      - drt_01_first_detailed_route.rst
    * - cts 06

@@ -51,7 +51,7 @@ another run.
 | Flop skew at FF | none set; hold and B0 depend on it | 133.1 ps (cts 04) | open |
 | Hold-buffer area | under 10% | 3.60% (cts 04, 9,748 cells) | met |
 | Global route overflow | none | none (grt 02, on cts 03) | met |
-| Detailed routing | no violation | 8,315 after pass 4 of detailed route 01, not finished | open |
+| Detailed routing | no violation | 5,963 after pass 6 of detailed route 01, stopped | open |
 | DRC, LVS, IR drop, power, whole sign-off run | sign-off | not run yet, no routed database | open |
 
 The outline is frozen at a die of 358.3 x 224.1 um (80,297 um2) and a
