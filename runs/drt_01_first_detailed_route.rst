@@ -55,7 +55,19 @@ GDS or whole sign-off run came of it. M2 carries 44% of its global-route
 capacity against 34 to 38% on M4 to M6 and 16% on M7, under the
 platform's even layer adjustment of 0.25. The next route should move
 work off M2 and M3 with layer adjustments of its own, and be judged by
-the violation count after the first pass. The rectangle-only markers
-need their places from the router's report, which a stopped route does
-not write, to find whether they sit at the macro pins on M4 or at the
-M5 straps over the macros.
+the violation count after the first pass. A stopped route writes no report of places, so detailed route 02 ran
+two passes on placement 13's tree (clock tree 04, global route with the
+platform's adjustments) and wrote one. Its counts follow the same
+course, 107,926 after the initial route and 32,649 after pass 1, and
+94% of its 9,538 rectangle-only markers lie on clock nets, led by the
+nets into the leaf buffers::
+
+   net:clknet_7_36__leaf_core_clk_regs    64
+   net:clknet_7_22__leaf_core_clk_regs    53
+   net:clknet_7_96__leaf_core_clk_regs    53
+
+Those are the nets that the post-CTS hook gives the clock-trunk rule,
+at double width and double spacing. On these layers a wire of double
+width cannot meet its vias with rectangles only, so the rule itself
+makes the markers that the router cannot remove. The next tree keeps
+the double spacing and drops the double width.

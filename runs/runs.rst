@@ -252,3 +252,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - cts_04_no_late_gates.rst
+   * - drt 02
+     - two passes of detailed route on cts 04
+     - not measured
+     - not measured
+     - not measured
+     - none at global route
+     - 32,649 after pass 1
+     - 19,768
+     - drt_01_first_detailed_route.rst
