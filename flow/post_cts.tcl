@@ -237,13 +237,15 @@ detailed_placement
 check_placement -verbose
 
 # TRUNK RULE
-# Every clock net that drives only buffers and clock gates is routed at double width and spacing.
+# Every clock net that drives only buffers and clock gates is routed at double spacing. A wire of
+# double width cannot meet its vias with rectangles only on these layers, and 94% of the rectangle-only
+# markers of detailed route 02 lay on such nets.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M2 M3 M4 M5 M6 M7} {
   set rule [$tech findLayer $layer]
-  lappend widths $layer [expr {2 * [ord::dbu_to_microns [$rule getWidth]]}]
+  lappend widths $layer [ord::dbu_to_microns [$rule getWidth]]
   lappend spacings $layer [expr {2 * [ord::dbu_to_microns [$rule getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
