@@ -92,6 +92,8 @@ export MAX_ROUTING_LAYER = M7
 # the repair at global route is left out to keep the run short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# On the same tree, these left 88,388 violations after the initial detailed route against 107,926.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 
 # REPORTS
 # The stock metrics report takes minutes a stage at this size. Timing is reported on its own instead.

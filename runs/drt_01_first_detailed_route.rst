@@ -71,3 +71,33 @@ at double width and double spacing. On these layers a wire of double
 width cannot meet its vias with rectangles only, so the rule itself
 makes the markers that the router cannot remove. The next tree keeps
 the double spacing and drops the double width.
+
+Detailed route 03 ran on the same tree with layer adjustments of the
+project's own ahead of global routing (M2 0.5, M3 0.35, M4 to M7 0.2).
+Global routing still ended with no overflow, after 11 extra iterations,
+and moved work up: M2 demand fell by 29% and M3 by 16%, while M6 rose
+by 24% and M7 by 39%. The initial detailed route left 18% fewer
+violations, in 18 minutes against 24, with the M2 end-of-line keep-outs
+and shorts down the most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the initial route
+     - Route 02, platform adjustments
+     - Route 03, own adjustments
+   * - all violations
+     - 107,926
+     - 88,388
+   * - M2 end-of-line keep-out
+     - 21,496
+     - 15,006
+   * - M2 shorts
+     - 7,945
+     - 3,608
+   * - M3 shorts
+     - 3,034
+     - 1,352
+
+Both routes still carried the double-width trunk rule. The adjustments
+are in the flow from here on.

@@ -261,3 +261,12 @@ its record gives at FF. TNS is in ns.
      - 32,649 after pass 1
      - 19,768
      - drt_01_first_detailed_route.rst
+   * - drt 03
+     - initial detailed route on cts 04, own layer adjustments
+     - not measured
+     - not measured
+     - not measured
+     - none at global route
+     - 88,388 after the initial route
+     - 19,768
+     - drt_01_first_detailed_route.rst
