@@ -191,6 +191,11 @@ def latency():
     build.add("six edits under a later overwrite, delete last", 256, nested(None, True))
     for slot in range(8):
         build.add(f"five edits under a later overwrite, insert at a range end in slot {slot}", 256, nested(slot, slot % 2 == 1))
+
+    # A long delete leaves a first word of original bytes past 127, so its first pair waits for head
+    # word 2 or 3. These two are outside the 16-cycle target.
+    build.add("delete 0 to 127, seven overwrites at 129 to 141", 256, [delete(0, 128)] + [overwrite(offset, 1) for offset in range(129, 142, 2)])
+    build.add("delete 0 to 191, seven overwrites at 193 to 205", 256, [delete(0, 192)] + [overwrite(offset, 1) for offset in range(193, 206, 2)])
     return build.cases
 
 

@@ -119,6 +119,14 @@ def test_eight_edit_first_word():
     assert model.first_word_segments(result.segments) == 9
 
 
+def test_first_word_past_byte_127():
+    result = model.run(HEAD, 256, [delete(0, 192)] + [overwrite(offset, 1) for offset in range(193, 206, 2)])
+    first = [segment for segment in result.segments if segment.destination < 64]
+    assert len(first) == 15
+    assert first[0].kind == "copy" and first[0].source == 192
+    assert max(segment.source + segment.length for segment in first if segment.kind == "copy") == 256
+
+
 def test_output_words():
     result = model.run(HEAD, 256, [insert(offset, 32) for offset in (0, 0, 64, 64, 128, 128, 256, 256)])
     assert len(result.data) == 512

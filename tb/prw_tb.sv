@@ -479,6 +479,7 @@ module prw_tb;
   int last_first_segments = 0;
   int last_end_latency = -1;
   int last_first_cycle = -1;
+  bit last_first_early = 1'b0;
   int last_end_low = -1;
   int last_end_high = -1;
   int last_slack = 0;
@@ -643,17 +644,20 @@ module prw_tb;
   // With the packet buffer at its fastest, head word w serves segments issued from cycle 5 + w, and
   // segments 2j and 2j + 1 issue together in cycle 5 + j when both words they need are held. An odd
   // last segment of the first word issues alone if its partner is not ready, so only the first
-  // word's own segments decide its cycle.
+  // word's own segments decide its cycle. A first segment that needs head word w delays every pair
+  // by w cycles. The pairs stay as they are only when no later pair needs a word beyond that.
   function automatic void plan_timing();
     bit clean;
     logic [3:0] words;
     int issue;
     int last_byte;
+    int wait_words;
     clean = model_first_segments > 0 && model_segments <= 64;
     plan_first_early = 1'b1;
+    wait_words = model_segments > 0 ? top_word(segment_words(0)) : 0;
     for (int i = 0; i < model_first_segments && i < 64; i++) begin
       words = segment_words(i);
-      if (words != 0 && top_word(words) > i / 2)
+      if (words != 0 && top_word(words) > i / 2 + wait_words)
         clean = 1'b0;
       if (i % 2 == 1) begin
         words = words | segment_words(i - 1);
@@ -664,7 +668,7 @@ module prw_tb;
       if (segment_source[i] >= 0 && last_byte > 127)
         plan_first_early = 1'b0;
     end
-    plan_first_cycle = clean ? 7 + (model_first_segments + 1) / 2 : -1;
+    plan_first_cycle = clean ? 7 + (model_first_segments + 1) / 2 + wait_words : -1;
 
     // The last word leaves no earlier than two segments a cycle allow, and no later than one a cycle.
     plan_end_low = -1;
@@ -928,6 +932,7 @@ module prw_tb;
           last_segments = expect_segments[slot];
           last_first_segments = expect_first_segments[slot];
           last_first_cycle = expect_first_cycle[slot];
+          last_first_early = expect_first_early[slot];
           last_end_low = expect_end_low[slot];
           last_end_high = expect_end_high[slot];
           last_slack = expect_slack[slot];
@@ -1582,6 +1587,9 @@ module prw_tb;
   // TEST: LATENCY
   task automatic test_latency();
     int worst;
+    int worst_behind;
+    int worst_late;
+    int late_case;
     int latency;
     string timing;
     string plan_text;
@@ -1593,6 +1601,9 @@ module prw_tb;
     out_ready_percent = 100;
     start_up();
     worst = 0;
+    worst_behind = 0;
+    worst_late = 0;
+    late_case = -1;
     timing_checks = 1'b1;
     for (int k = 0; k < case_total; k++) begin
       wait_idle(2000);
@@ -1622,8 +1633,19 @@ module prw_tb;
         $display("latency case %0d, commit %s: %0d cycles (plan %s), last word in cycle %0d (plan %0d to %0d), %0d bytes, %0d segments (case file %0d), %0d in the first word",
           case_number(k), timing, latency, plan_text, last_end_latency, last_end_low, last_end_high + last_slack,
           case_field(k, 0), last_segments, case_field(k, 1), last_first_segments);
-        // The target counts a commit whose commands were written first.
-        if (repeat_index == 1 && latency > worst)
+
+        // figures by condition of the target
+        if (!last_first_early) begin
+          if (latency > worst_late) begin
+            worst_late = latency;
+            late_case = case_number(k);
+          end
+        end
+        else if (repeat_index == 0) begin
+          if (latency > worst_behind)
+            worst_behind = latency;
+        end
+        else if (latency > worst)
           worst = latency;
       end
     end
@@ -1634,6 +1656,11 @@ module prw_tb;
       fail($sformatf("%0d of %0d latency commits were timed", timed_commits, 2 * case_total));
     $display("first word cycle checked exactly on %0d of %0d commits", exact_commits, timed_commits);
     $display("FIGURE first_word_cycles %0d", worst);
+    $display("FIGURE first_word_cycles_behind_commands %0d", worst_behind);
+    if (late_case >= 0) begin
+      $display("first words with original bytes past byte 127 are outside the target, worst %0d cycles in case %0d", worst_late, late_case);
+      $display("FIGURE first_word_cycles_past_byte_127 %0d", worst_late);
+    end
     command_burst_checks();
   endtask
 
