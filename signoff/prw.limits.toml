@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 cells
+cells = 100000                      # the size check allows 1.5 times this, 150,000 synthesized cells
 
 [timing]
 max_slew_ns = 0.150                 # data nets; clock nets are held to 80 ps by the SDC and the project's own measurement
@@ -85,3 +85,20 @@ min = 200.0
 [[goal]]
 figure = "bench_first_word_cycles"
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze: a die of 358.344 x 224.100 um, 1.6:1, sized for 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 80300.0
+max = 80310.0
+
+[[goal]]
+figure = "die_width_um"
+min = 358.34
+max = 358.35
+
+[[goal]]
+figure = "die_height_um"
+min = 224.09
+max = 224.11
