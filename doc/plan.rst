@@ -77,6 +77,63 @@ Wrappers: `prw_sram_64x256`, `prw_sram_64x28` (input registers and macro),
 `prw_clock_gate` (`ICGx1_ASAP7_75t_R`, test enable on `scan_en`),
 `prw_sync` (two flip-flops) and `prw_reset_sync`.
 
+Size
+~~~~
+
+The requirements estimated about 50,000 cells. The frozen RTL with
+`PACKER_LANES` at 2, the only setting that meets the throughput,
+synthesizes flat to 122,042 cells, of which 18,600 are flip-flops, and
+the planned size is corrected to about 125,000 synthesized cells.
+Placement 13 held 133,651 cells with scan, taps and placement repair.
+Nothing is padded or cut to approach the first estimate. Most of the
+count is the 512-bit datapath: two lanes of six-level rotators with
+their select copies, the staging and macro write-data registers, and the
+FIFO pair and output registers.
+
+The breakdown by unit comes from a synthesis of the same RTL with the
+hierarchy kept (`make unit-cells`), which gives 132,801 cells
+because no logic is shared across unit boundaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - Rotators (two lanes)
+     - 33,112
+     - 1,644
+   * - Planner
+     - 18,052
+     - 2,209
+   * - Output FIFO, with its four wrappers
+     - 17,300
+     - 3,169
+   * - Sorter
+     - 17,208
+     - 1,680
+   * - Command intake
+     - 14,628
+     - 1,578
+   * - Packer
+     - 13,362
+     - 2,236
+   * - Staging, with its four wrappers
+     - 12,753
+     - 3,428
+   * - Payload wrappers (eight)
+     - 4,400
+     - 2,160
+   * - Register ring, registers and reset synchronizers
+     - 1,147
+     - 230
+   * - Edit-list wrappers (eight)
+     - 816
+     - 288
+   * - Total
+     - 132,801
+     - 18,622
+
 Pipeline
 --------
 
