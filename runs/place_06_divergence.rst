@@ -101,3 +101,12 @@ The stock passes are kept (placement 08a, which converged with them).
 Global placement has no guard against divergence in the flow, so a
 diverged run shows only as a long global placement and a failed timing
 check.
+
+Later finding
+-------------
+
+The second timing pass is not the cause on its own. The placement
+without pins, which has no timing pass, diverges in the same way, and
+the cause is the placer's bin grid and the unchecked growth of its
+density penalty on this design. Placement 15 gives the log lines and
+the setting that made global placement converge.
