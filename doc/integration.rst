@@ -186,12 +186,46 @@ crosses the die and must be pipelined in the NP wherever it cannot meet
 Power
 -----
 
-The tile's VDD and VSS meshes end on M9 straps, 1.6 um wide. The NP
-feeds each net at 24 points in six columns and four rows, about 50 um
-apart, at the positions given with the hand-off views. At the expected
-112 mW each point carries about 7 mA. The tile holds its static drop
-to 3% per rail from these points at TT, and the NP's own drop up to them
-comes on top, so the NP keeps its share of the chip's budget apart.
+The tile takes VDD and VSS from the NP's bumps directly above it. Its
+meshes end on M9 straps 2.0 um wide, 6.0 um apart per net, with VDD and
+VSS interleaved, and every bump lands on the straps of its own net. The
+bump map is given in the tile's die coordinates, from the lower left
+corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pad
+     - 16 x 16 um
+   * - Rows
+     - 8, 25 um apart, the first at y = 24.55 um
+   * - Bumps in a row
+     - 7, 50 um apart
+   * - Even rows (0, 2, 4, 6)
+     - VDD, the first at x = 16.65 um
+   * - Odd rows (1, 3, 5, 7)
+     - VSS, the first at x = 41.65 um
+   * - Bumps
+     - 28 VDD and 28 VSS
+
+- Each net's bumps are 50 um apart along both axes, the pitch of the
+  NP's supply bumps over the tile.
+- The two nets alternate row by row and each row is shifted by half a
+  pitch, so every bump sits in the middle of four bumps of the other
+  net. Bumps of opposite nets are 35.4 um apart centre to centre, and
+  their pads are 9 um apart in x and in y.
+- Every pad is at least 8.6 um inside the die, so no bump is shared with
+  a neighbouring tile and the map holds for each of the eight tiles.
+- At the 233.8 mW measured at TT on the sign-off workload, each bump
+  carries about 12 mA.
+
+The static drop is held to 3% per rail (21 mV) at TT from the bumps, and
+the NP's own drop up to them comes on top. Sign-off models each bump as
+feed points of 1.6 um on the M9 straps of its net that lie wholly under
+the pad, three along each strap and 6 um apart. The points are generated
+from the map on the floorplan database (`make power-sources`).
 
 Hand-off views
 --------------

@@ -5,40 +5,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5, M6 and M7, and the mesh on M8 and M9 with the block pins on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# M6 PAIRS
-# In the final grid the M6 pairs follow the stack of edit-list banks, one pair across the middle of each
-# bank, since a bank is 6 um high and its M5 straps reach the mesh only where an M6 pair crosses them.
-# Placement runs on the grid with pairs every 10.8 um, which leaves the top and bottom banks of each
-# stack unconnected. Global placement on the final grid did not converge (detailed route 05), and the
-# pairs change no cell site, so the clock-tree hook rebuilds the grid once the cells are placed.
-set final_grid [expr {[info exists ::final_grid] && $::final_grid}]
-set block [ord::get_db_block]
-if {$final_grid} {
-  set bank_centers {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
-      set box [$inst getBBox]
-      lappend bank_centers [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  set bank_centers [lsort -real -unique $bank_centers]
-  set m6_pitch [expr {[lindex $bank_centers 1] - [lindex $bank_centers 0]}]
-  set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-  set m6_offset [expr {fmod([lindex $bank_centers 0] - 0.192 - $core_y, $m6_pitch)}]
-} else {
-  set m6_pitch 10.8
-  set m6_offset 0.513
-}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+# Global placement diverged with a denser M6, so the core keeps pairs every 10.8 um.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 
+# MESH
+# M8 and M9 carry no signal. Both take the widest strap the deck allows (2.0 um) at the 1.0 um spacing
+# that straps over 1 um wide need, so each net has a third of either layer.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+# CORE VIAS
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -47,25 +28,27 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM GRIDS
-# The macros' supply pins are M4 bars across their full width. M5 straps over each macro join them to
-# the core grid's M6, and stay 2 um clear of the pin edge. The edit-list banks stand 0.48 um apart, so
-# in the final grid they take no halo above and below, where a neighbour's halo would cut off their
-# outer pins.
-if {$final_grid} {
-  define_pdn_grid -name sram -macro -cells {fakeram7_64x256} -voltage_domains CORE -halo {2 2 2 2}
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
+# 64x256 MACROS
+# The supply pins are M4 bars across the full width. M5 straps over the macro join them to the core M6,
+# 2 um clear of the pin edge. The halo is 1 um above and below, so that the core's M5 straps reach the
+# first rail past the 2 um row halo and the M6 pair beside it. With 2 um, the rows along the top edge of
+# every macro column had no via stack.
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256} -voltage_domains CORE -halo {2 1 2 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
-  define_pdn_grid -name edit_list -macro -cells {fakeram7_64x28} -voltage_domains CORE -halo {2 0 2 0}
-  add_pdn_stripe -grid edit_list -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
-  add_pdn_connect -grid edit_list -layers {M4 M5}
-  add_pdn_connect -grid edit_list -layers {M5 M6}
-} else {
-  define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_64x28} -voltage_domains CORE \
-    -halo {2 2 2 2}
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
-}
+# EDIT-LIST BANKS
+# A bank draws about four times the core's current density, and its M4 bars reach the mesh only through
+# its own straps. Every bank gets close M5 straps, its own M6 pairs and two M7 pairs that line up with
+# the banks above and below it and meet the M8 straps that cross the stack. The banks stand 0.48 um
+# apart, so they take no halo above and below, where a neighbour's halo would cut the outer banks'
+# straps.
+define_pdn_grid -name edit_list -macro -cells {fakeram7_64x28} -voltage_domains CORE -halo {2 0 2 0}
+add_pdn_stripe -grid edit_list -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.4
+add_pdn_stripe -grid edit_list -layer M6 -width 0.288 -spacing 0.096 -pitch 2.0 -offset 0.6
+add_pdn_stripe -grid edit_list -layer M7 -width 0.544 -spacing 0.096 -pitch 7.2 -offset 2.0
+add_pdn_connect -grid edit_list -layers {M4 M5}
+add_pdn_connect -grid edit_list -layers {M5 M6}
+add_pdn_connect -grid edit_list -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid edit_list -layers {M7 M8}
