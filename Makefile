@@ -50,6 +50,28 @@ route-image:
 clean-flow:
 	rm -rf $(WORK_HOME)
 
+# SIZE BY UNIT
+# A synthesis that keeps the hierarchy, for the breakdown by unit in the plan. The flow itself
+# synthesizes flat.
+.PHONY: unit-cells
+unit-cells:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/build/unit_synth NUM_CORES=1 DONT_USE_CELLS='$(DONT_USE)' \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys
+	python3 scripts/unit_cells.py build/unit_synth/reports/asap7/prw/base/synth_stat.txt
+
+# ROUTING AND ROUTED ECO
+# The detailed route is kept as 5_2_route_drt.odb. The timing ECO reads it and writes 5_2_route_eco.odb,
+# which the fill and final steps then take as 5_2_route.odb.
+.PHONY: route route-eco
+route: place
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+
+route-eco:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	cp $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
+
 # MODEL AND CASES
 .PHONY: cases model-test
 cases:
@@ -77,7 +99,7 @@ CORNER_SPEF = $(if $(SPEF_DIR),SPEF_FILE=$(SPEF_DIR)/$$corner.spef)
 # The [power] feed points of signoff/prw.toml, from the floorplan's grid.
 .PHONY: power-sources
 power-sources:
-	ODB_FILE=$(RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/power_sources.tcl
+	ODB_FILE=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 .PHONY: scan-sim
 scan-sim:
@@ -115,8 +137,9 @@ SIGNOFF_OUT = build/signoff/full
 OWN_CHECKS = check-floorplan scan-sim check-vt check-hold-buffers check-clock-slew check-clock-tree b0-gap x-check
 
 .PHONY: final signoff
-final: place
-	$(ORFS) finish
+final: route
+	$(MAKE) --no-print-directory route-eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 
 signoff: final
 	@passed=0; failed=0; \
@@ -130,15 +153,121 @@ signoff: final
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one fails, and the last line counts them.
+# Each step runs even when an earlier one fails, and the last lines give the result and time of each.
+# The model test and the bench need no layout, so they run beside the flow, whose synthesis and
+# floorplan take one core. The three checks of the placed database then run side by side. Each step
+# writes its own log, and the logs are printed at the end in the order of CI_STEPS.
 CI_STEPS = model-test bench place-global check-floorplan scan-sim early
+CI_LOG = $(WORK_HOME)/ci
+
+# $(call ci_step,step,cores)
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1) NUM_CORES=$(2) PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \
+    > $(CI_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  echo "$(1) $$result $$(($$(date +%s) - start))" | tee $(CI_LOG)/$(1).result
 
 .PHONY: ci
 ci:
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG) && date +%s > $(CI_LOG)/start
+	@{ $(call ci_step,model-test,1); $(call ci_step,bench,4); } & \
+	$(call ci_step,place-global,$(NUM_CORES)); \
+	{ $(call ci_step,check-floorplan,1); } & \
+	{ $(call ci_step,scan-sim,1); } & \
+	$(call ci_step,early,4); \
+	wait
+	@for step in $(CI_STEPS); do cat $(CI_LOG)/$$step.log; done
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step PLACED_ODB=$(RESULTS)/3_3_place_gp.odb; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	  read name result seconds < $(CI_LOG)/$$step.result; \
+	  echo "ci: $$name $$result in $$seconds s"; \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(($$(date +%s) - $$(cat $(CI_LOG)/start))) s"; \
 	test $$failed -eq 0
+
+# B0 ECO
+# B0 is built from A0's routed database and sign-off extraction, into a flow variant of its own. The
+# SDC and every other changed file are patches on copies, so A0's sources stay as they are.
+A0_RESULTS ?= $(RESULTS)
+A0_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+B0_WORK ?= $(WORK_HOME)
+B0_RESULTS = $(B0_WORK)/results/asap7/prw/b0
+B0_REPORTS = $(B0_WORK)/reports/asap7/prw/b0
+B0_LOGS = $(B0_WORK)/logs/asap7/prw/b0
+B0_SDC = $(B0_RESULTS)/prw_b0.sdc
+B0_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(B0_WORK)) FLOW_VARIANT=b0 NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+B0_MIN_FREE_GB ?= 30
+B0_INPUTS = A0_ODB=$(A0_RESULTS)/6_final.odb SPEF_DIR=$(A0_SPEF_DIR) B0_SDC=$(B0_SDC) B0_RESULTS=$(B0_RESULTS) \
+  B0_REPORTS=$(B0_REPORTS) FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=$(CURDIR)/flow
+
+.PHONY: eco
+eco: $(B0_RESULTS)/6_final.gds
+	grep -h "^B0 \|^  [A-Z].*_ASAP7_" $(B0_LOGS)/eco.log $(B0_LOGS)/route.log
+
+$(B0_SDC): constraints/prw.sdc eco/prw_b0.sdc.patch
+	mkdir -p $(B0_RESULTS)
+	patch -s -o $@ constraints/prw.sdc eco/prw_b0.sdc.patch
+
+$(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(B0_SDC) eco/b0_eco.tcl
+	mkdir -p $(B0_REPORTS) $(B0_LOGS)
+	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(NUM_CORES) eco/b0_eco.tcl \
+	  > $(B0_LOGS)/eco.log 2>&1 || { tail -20 $(B0_LOGS)/eco.log; exit 1; }
+
+# The router took 26 GB for detailed route 05, and a run that runs out of memory loses everything.
+$(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/5_1_grt.odb eco/b0_route.tcl
+	awk -v need=$(B0_MIN_FREE_GB) '/MemAvailable/ { if ($$2 < need * 1048576) { \
+	  printf "eco: %d GB available, detailed routing needs %d\n", $$2 / 1048576, need; exit 1 } }' /proc/meminfo
+	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(NUM_CORES) eco/b0_route.tcl \
+	  > $(B0_LOGS)/route.log 2>&1 || { tail -20 $(B0_LOGS)/route.log; exit 1; }
+
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.odb
+	$(B0_ORFS) do-gds > $(B0_LOGS)/gds.log 2>&1 || { tail -20 $(B0_LOGS)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each view of A0 and B0 is written, then read once by the tool that uses it. SPEF is sign-off's own
+# extraction of the database (one rule set serves all three corners in this kit).
+HANDOFF_DIR ?= build/handoff
+B0_SPEF_DIR ?= build/signoff/b0/parasitics
+VIEW_TOOL = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(VIEW_ODB) FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: handoff handoff-a0 handoff-b0 views readback
+handoff: handoff-a0 handoff-b0
+
+handoff-a0:
+	$(MAKE) --no-print-directory views VIEW_DIR=$(HANDOFF_DIR)/A0 VIEW_RESULTS=$(A0_RESULTS) \
+	  VIEW_SPEF_DIR=$(A0_SPEF_DIR) VIEW_PATCHES=
+
+handoff-b0:
+	$(MAKE) --no-print-directory views VIEW_DIR=$(HANDOFF_DIR)/B0 VIEW_RESULTS=$(B0_RESULTS) \
+	  VIEW_SPEF_DIR=$(B0_SPEF_DIR) VIEW_PATCHES=eco/prw_b0.sdc.patch
+
+VIEW_ODB = $(VIEW_RESULTS)/6_final.odb
+
+views:
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	cp constraints/prw.sdc $(VIEW_DIR)/prw_signoff.sdc
+	for file in $(VIEW_PATCHES); do patch -s $(VIEW_DIR)/prw_signoff.sdc $$file || exit 1; done
+	patch -s -o $(VIEW_DIR)/prw_views.sdc $(VIEW_DIR)/prw_signoff.sdc eco/prw_views.sdc.patch
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/prw.gds
+	for corner in SS TT FF; do cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/prw_$$corner.spef || exit 1; done
+	$(VIEW_TOOL) openroad -no_init -exit -threads 1 eco/view_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(VIEW_TOOL) openroad -no_init -exit -threads 1 eco/view_model.tcl \
+	    > $(VIEW_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do \
+	  MODE=$$mode $(VIEW_TOOL) openroad -no_init -exit -threads 1 eco/view_sdc.tcl \
+	    > $(VIEW_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	$(MAKE) --no-print-directory readback VIEW_DIR=$(VIEW_DIR)
+
+# The target fails on the first view that its tool can't read.
+PYTHON_EXE ?= python3
+readback:
+	VIEW_DIR=$(VIEW_DIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit eco/readback_lef.tcl \
+	  > $(VIEW_DIR)/readback_lef.log 2>&1; status=$$?; grep READBACK $(VIEW_DIR)/readback_lef.log; test $$status -eq 0
+	VIEW_DIR=$(VIEW_DIR) FLOW_HOME=$(FLOW_HOME) sta -no_init -exit eco/readback_views.tcl \
+	  > $(VIEW_DIR)/readback_sta.log 2>&1; status=$$?; grep READBACK $(VIEW_DIR)/readback_sta.log; test $$status -eq 0
+	$(PYTHON_EXE) eco/readback_gds.py $(VIEW_DIR)/prw.gds

@@ -60,7 +60,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # PLACEMENT
 # Chains are stitched by location once the first global placement has spread the flops.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_wrappers.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/place_unlock.tcl
 export PLACE_DENSITY = 0.55
+# The placer's default bins (0.69 x 0.43 um) are narrower than a scan flop, and its density penalty
+# grows 5% an iteration unless the wirelength grows by 446,000 um in one. Global placement then
+# diverged below 20% overflow. Coarser bins and a 20,000 um reference let it converge (placement 15d).
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256 -reference_hpwl 20000000
 export GPL_TIMING_DRIVEN = 1
 # The placer's two stock timing passes stay. Placements 06 to 08 tried fewer passes, reverted buffers
 # and a later second pass, and each ended worse or diverged.
@@ -88,17 +94,25 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # A global route left with a few overflowing gcells still goes on to detailed routing, which can clear
-# them, so that the sign-off run shows what is left. Setup and hold are repaired on the built tree, and
-# the repair at global route is left out to keep the run short.
+# them, so that the sign-off run shows what is left. Slew, setup and hold are repaired again on
+# global-route parasitics by the post-route hook, with the macro clocks trimmed, and not by the flow's
+# own repair, whose incremental route stops on any overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # On the same tree, these left 88,388 violations after the initial detailed route against 107,926.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # Detailed route 01 took 16 to 43 minutes a pass at this size. The router stops after pass 16 and
 # after one round of antenna repair, so that a run always writes its database and the sign-off run
 # shows what is left.
 export DETAILED_ROUTE_END_ITERATION = 16
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# ROUTED ECO
+# The last setup, hold and slew misses are repaired on the routed database with extracted parasitics
+# (flow/route_eco.tcl). There and at global route, data nets are repaired to 100 ps at SS, the B0 limit,
+# since a net from a frozen flop that passes 150 ps but not 100 ps would cost B0 a buffer.
+export DATA_SLEW_MARGIN = 34
 
 # REPORTS
 # The stock metrics report takes minutes a stage at this size. Timing is reported on its own instead.

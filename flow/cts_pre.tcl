@@ -1,13 +1,3 @@
-# FINAL POWER GRID
-# The grid is built again with the M6 pairs across every edit-list bank (see the M6 pairs in pdn.tcl).
-pdngen -ripup
-set ::final_grid 1
-source $::env(FLOW_SCRIPTS)/pdn.tcl
-pdngen
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, balanced apart from their input registers.
 # Their clock pins are taken off the clock net here, and the post-CTS hook hangs them on the register
@@ -21,37 +11,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 # CLOCK GATE CLONES
 # The tree builder balances the registers behind a gate against the free-running ones, so a gate that
 # drives a large group sits far up the tree and its enable loses the delay of the subtree below it
-# (200 to 260 ps in clock tree 01). Every gate with more than 40 registers is split into clones of at
-# most 20 registers each, the tree builder's cluster size, grouped by location and placed at their
-# centre, so that the subtree below each clone is one buffer deep. The clones share the enable and
-# test enable of the original gate. Every gate becomes an ICGx4, since an ICGx1 that drives a buffer
-# tens of microns away breaks the clock slew limit (152.8 ps in clock tree 03).
+# (200 to 260 ps in clock tree 01). Every gate is split into clones of at most 20 registers
+# each, the tree builder's cluster size, placed at their centre, so that the subtree
+# below each clone is one buffer deep. The clones share the enable and test enable of the original
+# gate. Every gate becomes an ICGx4, since an ICGx1 that drives a buffer tens of microns away breaks
+# the clock slew limit (152.8 ps in clock tree 03).
 set block [ord::get_db_block]
 set group_size 20
 set clone_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 
-proc location_groups {iterms size} {
+# A group is halved across its longer side until it holds at most size registers within a half
+# perimeter of span. Groups of equal count alone joined registers 40 um apart on one leaf net, whose
+# routed slew reached 200 ps (detailed route 05).
+set group_span [ord::microns_to_dbu 24]
+proc split_group {points size span} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && $width + $height <= $span} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_group [lrange $sorted $half end] $size $span]]
+}
+
+proc location_groups {iterms size span} {
   set points {}
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
     lappend points [list $iterm $x $y]
   }
-  set columns [expr {max(1, int(round(sqrt(ceil([llength $iterms] / double($size))))))}]
-  set per_column [expr {int(ceil(double([llength $points]) / $columns))}]
-  set groups {}
-  set points [lsort -integer -index 1 $points]
-  for {set column 0} {$column < $columns} {incr column} {
-    set slice [lsort -integer -index 2 [lrange $points [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-    set rows [expr {max(1, int(ceil(double([llength $slice]) / $size)))}]
-    set per_row [expr {int(ceil(double([llength $slice]) / $rows))}]
-    for {set row 0} {$row < $rows} {incr row} {
-      set members [lrange $slice [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
-      if {[llength $members]} {
-        lappend groups $members
-      }
-    }
-  }
-  return $groups
+  return [split_group $points $size $span]
 }
 
 set gates {}
@@ -70,8 +64,8 @@ foreach gate $gates {
     }
   }
   $gate swapMaster $clone_master
-  if {[llength $sinks] <= 40} continue
-  set groups [location_groups $sinks $group_size]
+  set groups [location_groups $sinks $group_size $group_span]
+  if {[llength $groups] < 2} continue
   set index 0
   foreach members $groups {
     set sum_x 0

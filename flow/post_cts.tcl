@@ -36,37 +36,7 @@ set pad_delay 12         ;# ps, one BUFx8 stage at FF
 set pad_spacing 50       ;# um
 set tap_wire_delay 0.15  ;# ps per um of chain wire
 
-proc early_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
-}
-
-# the clock pins of the flops whose outputs reach the macro inputs through buffers or inverters
-proc input_registers {macro} {
-  set registers {}
-  foreach iterm [$macro getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-    for {set depth 0} {$depth < 4} {incr depth} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
-      set inst [[$net getFirstOutput] getInst]
-      if {[$inst findITerm CLK] ne "NULL"} {
-        dict set registers [$inst getName] [$inst findITerm CLK]
-        break
-      }
-      set iterm [$inst findITerm A]
-      if {$iterm eq "NULL"} break
-    }
-  }
-  return [dict values $registers]
-}
-
-proc first_arrival {pins} {
-  set first 1e9
-  foreach pin $pins {
-    set first [expr {min($first, [early_arrival $pin])}]
-  }
-  return $first
-}
+source $::env(FLOW_SCRIPTS)/macro_clock_procs.tcl
 
 # The free-running part of a clock path, upward from a register clock pin: each net with the place
 # where the path leaves it, nearest the register first.

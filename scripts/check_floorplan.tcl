@@ -130,6 +130,47 @@ if {$intrusions == 0} {
   pass "no row within 2 um of a macro"
 }
 
+# WRAPPER REGISTERS AT THE PIN EDGE
+# Every register of an SRAM wrapper lies beside its macro's pin edge, at most 10 um out and level with
+# the macro.
+set reach [expr {round(10.0 * $dbu)}]
+set wrapper_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [regexp {^(.*\.u_(payload|edit_list|staging|fifo_ram))\.} [$inst getName] -> prefix]} {
+    dict lappend wrapper_registers $prefix $inst
+  }
+}
+set strays 0
+set checked 0
+foreach inst $macros {
+  set prefix [string range [$inst getName] 0 end-[string length .u_ram]]
+  set box [$inst getBBox]
+  if {![dict exists $wrapper_registers $prefix]} {
+    fail "[$inst getName] has no wrapper registers"
+    continue
+  }
+  foreach register [dict get $wrapper_registers $prefix] {
+    incr checked
+    set register_box [$register getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set gap [expr {[$register_box xMax] - [$box xMax]}]
+    } else {
+      set gap [expr {[$box xMin] - [$register_box xMin]}]
+    }
+    if {$gap < 0 || $gap > $reach || [$register_box yMin] < [$box yMin] - $halo || [$register_box yMax] > [$box yMax] + $halo} {
+      incr strays
+      if {$strays <= 5} {
+        fail "[$register getName] is [format %.1f [um $gap]] um from the pin edge of [$inst getName]"
+      }
+    }
+  }
+}
+if {$strays == 0} {
+  pass "$checked wrapper registers within 10 um of their macros' pin edges"
+} elseif {$strays > 5} {
+  fail "[expr {$strays - 5}] more wrapper registers away from their pin edges"
+}
+
 # PIN SIDES
 proc pin_side {bterm} {
   global die

@@ -1,0 +1,162 @@
+# SRAM INPUT REGISTERS
+# Every register of an SRAM wrapper is placed at its macro's pin edge, level with the pin that it
+# drives, and locked through global placement, so that the placer pulls the logic in front of it
+# toward the macro. Left to the placer, the staging write-data registers ended on the far side of the
+# macro column (475 ps of slew at wd_in in routed database 05). The pre-resize hook frees them again.
+set block [ord::get_db_block]
+set strip_width [ord::microns_to_dbu 6.0]
+set halo [ord::microns_to_dbu 2.0]   ;# rows stop this far from a macro (MACRO_ROWS_HALO_X)
+
+proc wrapper_drivers {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 2} {
+    return {}
+  }
+  set drivers {}
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend drivers $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend drivers {*}[wrapper_drivers $input [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $drivers
+}
+
+# Rows of the strip, each with the intervals that fixed cells (taps, macros) already take.
+proc strip_rows {x_low x_high y_low y_high} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y_low || [$box yMax] > $y_high} continue
+    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+    lappend rows [list [$box yMin] [$box yMax] [$row getOrient] [$box xMin] [$box xMax]]
+  }
+  set taken {}
+  foreach inst $::fixed_cells {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
+    lappend taken [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  set result {}
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row y_min y_max orient row_low row_high
+    set used [list [list -1 $row_low] [list $row_high [expr {$row_high + 1}]]]
+    foreach box $taken {
+      lassign $box bx_min bx_max by_min by_max
+      if {$by_max > $y_min && $by_min < $y_max} {
+        lappend used [list $bx_min $bx_max]
+      }
+    }
+    lappend result [list $y_min $y_max $used $orient]
+  }
+  return $result
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_x [[$block getCoreArea] xMin]
+set ::fixed_cells {}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+    lappend ::fixed_cells $inst
+  } elseif {[[$inst getMaster] isSequential]} {
+    lappend registers $inst
+  }
+}
+set placed 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set prefix [string range [$macro getName] 0 end-[string length u_ram]]
+  set box [$macro getBBox]
+
+  # the pins face west in R0 and east in MY
+  if {[$macro getOrient] eq "MY"} {
+    set edge [expr {[$box xMax] + $halo}]
+    set direction 1
+  } else {
+    set edge [expr {[$box xMin] - $halo}]
+    set direction -1
+  }
+  set x_low [expr {min($edge, $edge + $direction * $strip_width)}]
+  set x_high [expr {max($edge, $edge + $direction * $strip_width)}]
+
+  # target height of each register: the pin that it drives
+  set targets {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach register [wrapper_drivers $iterm 0] {
+      if {[string first $prefix [$register getName]] == 0 && ![dict exists $targets $register]} {
+        dict set targets $register $pin_y
+      }
+    }
+  }
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach inst $registers {
+    if {[string first $prefix [$inst getName]] == 0 && ![dict exists $targets $inst]} {
+      dict set targets $inst $middle
+    }
+  }
+
+  # nearest free slot to the pin edge, in the register's row or the rows next to it
+  set rows [strip_rows $x_low $x_high [expr {[$box yMin] - 2 * $halo}] [expr {[$box yMax] + 2 * $halo}]]
+  set order {}
+  dict for {register y} $targets {
+    lappend order [list $register $y]
+  }
+  foreach entry [lsort -integer -index 1 $order] {
+    lassign $entry register y
+    set width [[$register getMaster] getWidth]
+    set best {}
+    for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
+      lassign [lindex $rows $row_index] y_min y_max used
+      set distance [expr {abs(($y_min + $y_max) / 2 - $y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} continue
+      # walk away from the edge one site at a time past every taken interval
+      if {$direction > 0} {
+        set x [expr {$core_x + (($x_low - $core_x + $site_width - 1) / $site_width) * $site_width}]
+      } else {
+        set x [expr {$core_x + (($x_high - $width - $core_x) / $site_width) * $site_width}]
+      }
+      while {$x >= $x_low && $x + $width <= $x_high} {
+        set clash 0
+        foreach interval $used {
+          lassign $interval used_low used_high
+          if {$x < $used_high && $x + $width > $used_low} {
+            set clash 1
+            if {$direction > 0} {
+              set x [expr {$core_x + (($used_high - $core_x + $site_width - 1) / $site_width) * $site_width}]
+            } else {
+              set x [expr {$core_x + (($used_low - $width - $core_x) / $site_width) * $site_width}]
+            }
+            break
+          }
+        }
+        if {!$clash} break
+      }
+      if {$x >= $x_low && $x + $width <= $x_high} {
+        set best [list $distance $row_index $x]
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 730 "place wrappers: no slot for [$register getName] within the strip"
+      continue
+    }
+    lassign $best distance row_index x
+    lassign [lindex $rows $row_index] y_min y_max used orient
+    $register setOrient $orient
+    $register setLocation $x $y_min
+    $register setPlacementStatus LOCKED
+    lappend used [list $x [expr {$x + $width}]]
+    lset rows $row_index [list $y_min $y_max $used $orient]
+    incr placed
+  }
+}
+puts "place wrappers: $placed registers fixed at their macro pin edges"
