@@ -97,6 +97,12 @@ SPEF_DIR ?=
 CORNER_SPEF = $(if $(SPEF_DIR),SPEF_FILE=$(SPEF_DIR)/$$corner.spef)
 
 # The [power] feed points of signoff/prw.toml, from the floorplan's grid.
+# Power by group and by unit, from the sign-off run's power of each instance and the final netlist.
+.PHONY: power-units
+power-units:
+	python3 scripts/power_by_unit.py $(SIGNOFF_OUT)/power/instances.tsv $(RESULTS)/6_final.v \
+	  --report $(SIGNOFF_OUT)/report.json
+
 .PHONY: power-sources
 power-sources:
 	ODB_FILE=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl

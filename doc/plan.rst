@@ -662,67 +662,366 @@ commit read leaves, against four needed.
 Power
 -----
 
-The sixteen 64x256 macros are taken at 4 mW each and the eight 64x28 at
-1 mW, 72 mW in all, and the logic adds about 40 mW. That is 112 mW, or
-1.8 W/mm2 over the core, and we plan the grid for 2 W/mm2. The macro
-columns are denser (2.6 W/mm2) than the channels.
+Sign-off measures 233.8 mW at TT on routed database 05, 140.9 mW of it in
+the macros. At 0.7 V that is 334 mA on each rail. The static drop is held
+to 3% per rail (21 mV) at TT, counted from the NP's bumps, and the NP's
+own drop up to them is outside this budget.
 
-- Cell rails are M1 and M2 followpins (0.018 um at 0.54 um per net).
-- The mesh is M8 (horizontal) and M9 (vertical) straps 1.6 um wide at
-  10.8 um per net, with VDD and VSS interleaved. It runs over the macros
-  too.
-- Rails reach M9 through via stacks at every strap crossing, kept two
-  cuts wide so that they take few M3 to M7 tracks. The macros' M4 pins
-  reach M9 the same way.
-- Between them, straps on M5 (vertical, 5.4 um per pair), M6
-  (horizontal) and M7 (vertical, 21.6 um per pair) carry the current
-  down. In the final grid the M6 pairs run at the pitch of the
-  edit-list stack (6.48 um), one pair across the middle of each bank. A
-  bank is 6 um high and its M5 straps reach the mesh only where an M6
-  pair crosses them, and at 10.8 um the top and bottom banks of each
-  stack had none. Placement runs on the grid with pairs every 10.8 um,
-  since global placement did not converge on the final one, and the
-  clock-tree step builds the final grid.
-- At the 233.8 mW that sign-off measures on routed database 05, twice
-  the plan's figure, the grid drops 16% at the edit-list banks and 8%
-  in the median over the cells, against 3%. It needs more metal and more
-  feed points.
-- Static drop is held to 3% per rail (21 mV of 0.7 V) at TT, counted
-  from the feed points. The NP's own drop to those points is outside
-  this budget.
-
-The feed pitch comes from a resistor model of the mesh (M8 and M9 at
-0.401 ohm per square) with the macro current over the columns and the
-logic current spread over the channels. To it we add the rail between
-two stacks and the stack itself, about 1.8 mV at twice the average
-logic density and 3.5 mV if the logic power doubles.
+The edit-list banks set the grid. A bank is 14.63 x 6.0 um and draws
+about 16 uA/um2, four times the core average, and the eight banks stand
+in two stacks of four, 0.48 um apart. On routed database 05 the drop was
+113 mV at the banks and 58 mV at the median cell. Rerunning sign-off's own
+analysis with one layer group made ideal at a time gave this split at the
+worst bank:
 
 .. list-table::
    :header-rows: 1
 
-   * - Feed pitch
-     - Points per net
-     - Drop at 40 mW of logic
-     - Drop at 80 mW of logic
-   * - 40 um (8 x 5)
-     - 40
-     - 6.5 mV (0.9%)
-     - 9.3 mV (1.3%)
-   * - 50 um (6 x 4)
-     - 24
-     - 9.3 mV (1.3%)
-     - 13.0 mV (1.9%)
-   * - 65 um (5 x 3)
-     - 15
-     - 15.1 mV (2.2%)
-     - 21.9 mV (3.1%)
+   * - Layer group
+     - Median cell
+     - Worst bank
+   * - M8, V8, M9 and the feed points
+     - 53.6 mV
+     - 65.6 mV
+   * - M7, V7
+     - 14.8 mV
+     - 33.8 mV
+   * - M6, V6
+     - 5.3 mV
+     - 47.2 mV
+   * - M5, V5
+     - 6.6 mV
+     - 28.8 mV
+   * - V1 to V4
+     - 2.0 mV
+     - 16.1 mV
+   * - M1, M2 rails
+     - 0.2 mV
+     - 2.6 mV
 
-We take 50 um, the widest pitch that holds 3% with the logic power
-doubled. `power.sources` holds, for VDD and for VSS, 24 points in six
-columns and four rows at the centres of an even division of the core
-(52.6 x 48.9 um at the estimated outline), each moved to the centre line
-of the nearest M9 strap of its net. The analysis holds each point as a
-1.6 um square pad, the width of that strap.
+The groups overlap, since an ideal layer also shortens lateral paths in
+the others. With an ideal mesh the median cell drops only 4.2 mV, so the
+core's lower stack at its present pitches fits in 11 mV, and the mesh and
+the banks' own grid are where metal is needed. We split the 21 mV into
+10 mV for the mesh and 11 mV from M7 down to the rails.
+
+- Cell rails are M1 and M2 followpins (0.018 um at 0.54 um per net).
+- M5 straps in the core are 0.12 um pairs every 5.4 um, and M6 pairs are
+  0.288 um every 10.8 um. A denser core M6 made global placement diverge.
+- M7 pairs are 0.544 um every 21.6 um.
+- M8 and M9 carry no signal. Both are 2.0 um straps (the deck's maximum)
+  at 1.0 um spacing, 6.0 um per net, so each net has a third of each
+  layer. V8 arrays use a 0.114 um cut pitch and V6 arrays 0.34 x 0.08 um,
+  since the default arrays break the deck's cut spacing.
+- Each edit-list bank has its own grid with no halo above and below:
+  M5 straps 0.216 um wide every 1.08 um, M6 pairs 0.288 um every 2.0 um
+  (three per bank) and two M7 pairs 7.2 um apart that line up through
+  the stack and meet every M8 strap crossing it.
+- The 64x256 macros have M5 straps every 2.7 um to the core M6, with a
+  halo of 1 um above and below so that the core M5 reaches the first
+  rail past the row halo.
+- The NP's bumps are 16 um pads in rows 25 um apart that alternate
+  between VDD and VSS, 50 um apart in a row and shifted by 25 um from
+  row to row (28 per net, about 12 mA each). Each bump feeds the M9
+  straps of its net under the pad at three points each.
+
+We built this grid on a copy of routed database 05, in place of the old
+one, and ran sign-off's ir check on it (`signoff run --only ir`, which
+also measured the power again at 234 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Median cell
+     - Worst
+     - Edit-list banks
+   * - VDD
+     - 5.9 mV
+     - 14.8 mV (2.11%)
+     - 11.2 mV
+   * - VSS
+     - 5.3 mV
+     - 13.2 mV (1.89%)
+     - 11.2 mV
+
+With an ideal mesh the VDD figures fall to 3.8 mV at the median cell,
+11.6 mV at the worst cell and 8.1 mV at the banks. The mesh therefore
+takes about 3 mV of its 10 mV, and the lower stack takes 11.6 mV at the
+worst cell, slightly over its 11 mV share. With core M7 pairs every
+10.8 um instead of 21.6 um, sign-off's ir check gives 11.8 mV on VDD
+and 11.1 mV on VSS, but global placement diverged on that grid in both
+runs we made, before the placer settings of placement 15. We keep
+21.6 um, and the 6 mV left under 21 mV covers the lower stack's excess.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the whole sign-off run on routed database 05,
+at TT in `func` on the `test=workload` bench run (10,194.5 ns, 2,000
+commits and 9,603 output words). `scripts/power_by_unit.py` reads that
+run's per-instance power and the final netlist (`make power-units`). Of the
+233.8 mW, 161.8 mW is in the instance table and 72.0 mW is the
+`power.macro_mw` figure that sign-off adds for each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - Clock buffers and inverters
+     - 4,871
+     - 25.2
+   * - Clock gates
+     - 616
+     - 1.0
+   * - Register clock pins
+     - 
+     - 18.4
+   * - Registers, data
+     - 18,418
+     - 5.5
+   * - Combinational logic
+     - 92,639
+     - 18.6
+   * - Repair buffers
+     - 21,172
+     - 21.3
+   * - Hold buffers
+     - 9,748
+     - 2.2
+   * - I/O buffers
+     - 1,257
+     - 0.8
+   * - Macros, Liberty
+     - 24
+     - 68.9
+   * - Macros, `power.macro_mw`
+     - 
+     - 72.0
+   * - Total
+     - 
+     - 233.8
+
+The clock pin of a register is not reported apart. We take as its share
+the internal power of a register of the same cell whose output never
+switched in the workload, 1.25 uW for `SDFHx1_ASAP7_75t_L`, and leave
+the rest as data. The clock network then takes 44.7 mW, of which 18.4 mW
+is in the registers. Sign-off counts 26.7 mW as clock because it also
+counts 0.5 mW of buffers that the script puts in the logic.
+
+Most combinational cells have no hierarchical name. Each one is given to
+the unit that holds most of its fanout, where a fanout pin on a named
+register, macro or clock gate votes for its unit and a pin on another
+unnamed cell passes on that cell's shares. A cell that reaches no unit
+takes the majority of its drivers (2,733 cells). Every cell was
+attributed in this run. Dividing each cell over all the units it reaches,
+instead of giving it to the majority, moves at most 0.8 mW (packer).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers (gated)
+     - Clock tree and pins
+     - Registers and logic
+     - Buffers
+     - Macros, Liberty
+     - Total
+     - With `macro_mw`
+   * - Payload wrappers
+     - 2,153 (0)
+     - 5.8
+     - 4.6
+     - 4.0
+     - 22.9
+     - 37.3
+     - 69.3
+   * - Staging
+     - 3,384 (2,076)
+     - 11.3
+     - 3.0
+     - 4.3
+     - 12.0
+     - 30.5
+     - 46.5
+   * - Output FIFO
+     - 3,133 (0)
+     - 8.3
+     - 4.6
+     - 5.9
+     - 11.3
+     - 30.1
+     - 46.1
+   * - Edit-list wrappers
+     - 224 (160)
+     - 0.6
+     - 0.2
+     - 0.2
+     - 22.6
+     - 23.6
+     - 31.6
+   * - Rotator, lane 0
+     - 820 (531)
+     - 2.7
+     - 4.0
+     - 2.8
+     - 
+     - 9.5
+     - 9.5
+   * - Rotator, lane 1
+     - 808 (521)
+     - 2.4
+     - 4.0
+     - 2.9
+     - 
+     - 9.2
+     - 9.2
+   * - Packer
+     - 2,236 (2,048)
+     - 4.3
+     - 1.6
+     - 1.6
+     - 
+     - 7.5
+     - 7.5
+   * - Sorter
+     - 1,670 (0)
+     - 4.3
+     - 0.4
+     - 0.4
+     - 
+     - 5.0
+     - 5.0
+   * - Planner
+     - 2,208 (1,854)
+     - 2.0
+     - 1.3
+     - 1.1
+     - 
+     - 4.3
+     - 4.3
+   * - Command intake
+     - 1,552 (1,128)
+     - 2.6
+     - 0.5
+     - 1.2
+     - 
+     - 4.3
+     - 4.3
+   * - Register ring
+     - 230 (0)
+     - 0.4
+     - 0.0
+     - 0.0
+     - 
+     - 0.5
+     - 0.5
+   * - Total
+     - 18,418 (8,318)
+     - 44.7
+     - 24.1
+     - 24.2
+     - 68.9
+     - 161.8
+     - 233.8
+
+A register counts as gated when a clock gate feeds its clock pin through
+buffers only. Buffers are the repair, hold and I/O buffers.
+
+Macro power
+...........
+
+Both macro views give the clock pin 1.345 pJ on each edge with no
+condition, and 128.9 uW of leakage, whatever the macro's size. At 1 GHz
+that is 2.82 mW for every macro, accessed or not. The enable, address
+and data pins take 0.013 pJ a transition, which adds at most 0.01 mW.
+The rest of the spread is the switching of the read-data nets. The
+access rate of `ce_in` therefore hardly enters the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Liberty, each
+     - Requirement, each
+     - Sign-off, each
+     - Sign-off, all
+   * - `fakeram7_64x256`
+     - 16
+     - 2.82 to 3.05 mW (mean 2.89)
+     - 4 mW
+     - 6.89 mW
+     - 110.2 mW
+   * - `fakeram7_64x28`
+     - 8
+     - 2.82 to 2.84 mW (mean 2.83)
+     - 1 mW
+     - 3.83 mW
+     - 30.6 mW
+
+Sign-off adds `power.macro_mw` to the Liberty figure, so the requirement's
+4 mW and 1 mW are counted on top of a view that already charges 2.8 mW
+per macro. Taken as the whole macro power, as the plan intended, the
+macros would be 72 mW and the total 164.9 mW. The drop analysis sees
+140.9 mW of macro power instead, and its worst point is at the edit-list
+stack, where each 64x28 bank is charged 3.83 mW against 1 mW.
+
+Units that spend more than they need
+....................................
+
+The logic takes 93 mW against the 40 mW planned. Most of the excess is
+the clock (44.7 mW), the repair buffers (21.3 mW) and registers that
+load in cycles when nothing needs them:
+
+- The 64x256 wrappers load their 256-bit write-data register in every
+  cycle (`prw_sram_64x256`, write data). The 4,096 registers take
+  5.1 mW at the clock pins and 2.4 mW as data, plus their share of the
+  leaf clock tree, about 1.3 uW a register. In the payload wrappers the
+  write request comes from a register in the intake, so the register can
+  sit behind a clock gate on `wr_en`, as in `prw_sram_64x28`. That saves
+  about 5.5 mW of the 6.5 mW that the 2,048 payload registers cost. The
+  staging and FIFO wrappers have no early enable and keep the load.
+- The intake drives every payload bank's write data from the bus that
+  the bank last selected, valid or not (`prw_cmd_intake`, bank writes),
+  so all 2,048 inputs follow the buses. Forcing the data of a bank to
+  zero while it is not written stops that. The payload unit's logic and
+  buffers, 7.3 mW, bound the saving.
+- The sorter's two register stages load in every cycle without an
+  enable (`prw_sorter`, first and second stage registers), while a
+  commit enters once every five cycles. Its 1,670 registers cost 4.3 mW
+  of clock. A clock gate per stage on `sort_valid` and `a_valid` would
+  save about 3.4 mW, once `sort_valid` is shown to settle ahead of the
+  gate's early clock.
+- The FIFO descriptor queue (32 entries of 30 bits) holds by a select on
+  the free-running clock, and one entry is written per commit. A gate
+  per entry would save about 2.2 mW, with the same timing check on
+  `word_valid`.
+- The skid entries of the staging unit load the pins whenever they are
+  free, which is almost every cycle, by design. They cost 3.5 mW in the
+  registers and most of the staging clock tree (7.1 mW, with the four
+  gates cloned to 120).
+- The 20,727 `place` buffers from placement repair take 20.5 mW, more
+  than the combinational logic. They sit mostly on the 512-bit paths of
+  the FIFO, staging, payload and rotator units.
+
+The rotators, packer and planner spend about what their function needs.
+The packer's byte gates keep 2,048 of its 2,236 registers off the clock.
+
+The workload is the throughput case at 206.5 Mpps with `out_ready`
+always high. It never writes the output FIFO macros, and no commit uses
+slots 4 to 7, so those edit-list and payload banks are never accessed.
+The logic figures are therefore close to the peak commit rate. The FIFO
+write path, the 8-edit sort and output back-pressure are not exercised,
+and the macro figures would not change with them because the Liberty
+view charges the clock pin alone. Glitch power is left out, since the
+activity comes from a run without cell delays.
+
+None of these changes is made yet. Each is an RTL change after the
+freeze, whose reason is this report, and each needs the bench, coverage
+and mutants again and a new layout.
 
 Hold and B0 margins
 -------------------
