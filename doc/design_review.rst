@@ -6,7 +6,10 @@ step, and each fault below was shown with its failing case before the
 plan was changed. Every row gives the case, its severity, the change or
 the reason for none, and the testbench run (by its plusarg) or flow
 report that covers it. Rows S1 to S5 come from a second review of the
-plan, and all five are fixed in the specification.
+plan, and all five are fixed in the specification. Rows P1 to P5 come
+from a review of the power grid, outline and B0 margins as revised after
+the first routed run, done by reading with a small resistor model of the
+mesh and the kit's rules.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +105,28 @@ plan, and all five are fixed in the specification.
      - high
      - The edit-list read registers load from the commit port, and the lanes use macro outputs read ahead (payload words and first head words), so a first word of nine pairs leaves in cycle 16.
      - `+test=latency`
+   * - P1
+     - The drop below the mesh is too large for a 10 mV share. Routed database 05 dropped 58 mV at the median cell, of which the mesh explains about 20 mV, so a denser M8 and M9 alone would leave the median cell near 29 mV (4.1%).
+     - high
+     - The split between the mesh and the lower stack comes from the per-layer drop of routed database 05, and M5 to M7 and the via cuts are sized from it (PRW plan, Power). Sign-off's own analysis with one layer group made ideal at a time put 53.6 mV of the median cell's 57.8 mV in the mesh and its 24 point feeds, so the lower stack keeps its core pitches.
+     - Sign-off's `ir` check on each new grid, with the drop at the median and worst cells attributed by layer. The new grid laid on a copy of routed database 05 reads 2.11% on VDD and 1.89% on VSS, 3.8 and 11.6 mV at the median and worst cells with an ideal mesh.
+   * - P2
+     - The edit-list banks draw about 16 uA/um2 through three M5 straps and one M6 pair each, and their own path from M4 to M8 drops 9 to 15 mV before any logic beside them.
+     - high
+     - The banks have a macro grid of their own: M5 straps every 1.08 um, three M6 pairs per bank, two M7 pairs through each stack to the M8 straps, and vias of four cuts or more above M5.
+     - The drop at each bank in every `ir` check: 11.2 mV on both rails on the new grid, laid on a copy of routed database 05.
+   * - P3
+     - A denser core M6 (the bank pitch of 6.48 um) made global placement diverge, so a grid strengthened across the core may not place.
+     - high
+     - The core M6 stays at 10.8 um and the extra straps are in the edit-list grid. The grid is built once at the floorplan, and placement runs on the grid that is routed. Global placement itself diverged on every grid until its bins and wirelength reference were set (placement 15).
+     - Global placement on the proposed grid, converged, with its overflow in the run table.
+   * - P4
+     - M8 straps are at most 2.0 um wide, and straps over 1 um need 1.0 um spacing. The first grid's 1.6 um straps at 0.4 um spacing broke that rule, and VDD and VSS feed points 2 um apart could not be two bumps.
+     - high
+     - M8 and M9 are 2.0 um straps at 1.0 um spacing, 6.0 um per net (the deck also limits M9 to 2.0 um). The feed points are the NP's bumps, VDD and VSS at distinct sites 35 um apart, each as three points on every strap of its net under the 16 um pad (PRW integration, Power).
+     - Sign-off DRC on the routed grid, and `power.sources` generated from the bump map (`make power-sources`).
+   * - P5
+     - Nothing held the die: the outline came from a make variable, and a change there would move it with no check failing.
+     - medium
+     - The locked limits hold the die's area, width and height as goals.
+     - The goals of every whole sign-off run.

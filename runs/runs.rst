@@ -324,3 +324,39 @@ its record gives at FF. TNS is in ns.
      - 0 after pass 8; sign-off DRC clean
      - 19,768
      - drt_05_final_grid.rst
+   * - place 15a
+     - global placement, placement 13's design, `-max_phi_coef 1.03`
+     - not reached
+     - not reached
+     - not reached
+     - 22.0%, diverged after the second timing pass
+     - not run
+     - not reached
+     - place_15_convergence.rst
+   * - place 15b
+     - detailed placement, placement 13's design, `-bin_grid_count 256`
+     - -65 (placement wires)
+     - -0.36
+     - not measured
+     - 10.0%, converged
+     - not run
+     - 17,949
+     - place_15_convergence.rst
+   * - place 15c
+     - global placement, as 15b with the SRAM input registers at their pin edges
+     - not reached
+     - not reached
+     - not reached
+     - 21.1%, diverged after the second timing pass
+     - not run
+     - not reached
+     - place_15_convergence.rst
+   * - place 15d
+     - detailed placement, as 15c with `-reference_hpwl 20000000`
+     - -6.2 (placement wires)
+     - -0.012
+     - not measured
+     - 9.8%, converged
+     - not run
+     - 18,148
+     - place_15_convergence.rst
