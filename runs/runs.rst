@@ -360,3 +360,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - 18,148
      - place_15_convergence.rst
+   * - rtl 01
+     - sign-off's rtl check on routed database 05's netlists and on cut-down designs of the same RTL
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - rtl_01_register_pairing.rst
