@@ -153,12 +153,16 @@ set_output_delay {*}$ring_ref -max $scan_budget $ring_scan_out
 set_output_delay {*}$ring_ref -min 0 $ring_scan_out
 
 # TEST CONTROLS
-# In the flow scan_en is timed from the core clock edge, which holds its tree well inside the shift budget.
+# In the flow scan_en is timed from the core clock edge over four core cycles, which holds its tree inside
+# the 6 ns that shift leaves it. In one core cycle, the tree to the clock-gate clones near the far edges
+# missed by 198 ps and drew repair away from the functional paths (clock tree 09).
 if {$mode eq "shift"} {
   set_input_delay {*}$core_ref -max 4000 [get_ports {test_mode scan_en}]
   set_input_delay {*}$core_ref -min 0 [get_ports {test_mode scan_en}]
 } elseif {$flow_run} {
   set_input_delay {*}$core_ref 0 [get_ports scan_en]
+  set_multicycle_path -setup 4 -from [get_ports scan_en]   ;# flow only, shift has 6 ns, func ties it low
+  set_multicycle_path -hold 3 -from [get_ports scan_en]    ;# hold stays at the launch edge
 }
 
 # CLOCK CROSSINGS
