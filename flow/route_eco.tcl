@@ -31,7 +31,6 @@ foreach inst [$block getInsts] {
 # with its 100 ps limit and 10 ps of hold uncertainty on the frozen flops and macros, fits its cap.
 # Pin swaps, clones and buffer removal are left out, because they change the loads of a net whose
 # cells do not change, and only the nets of changed cells are routed again.
-global_route -start_incremental
 repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -76,13 +75,34 @@ foreach net [dict keys $nets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  $net clearGuides
 }
 puts "route eco: $moved cells moved, [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+# On a routed block global_route routes only the nets without wires, around the wires that stay. The
+# incremental route was still maze routing after 25 minutes on a change of this size in the B0 ECO.
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that was not touched. The nets that its message
+# names lose their wires too, and it runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+  set named [lmap word [regexp -all -inline {[^\s'"(),]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    set net
+  }]
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![llength $named]} {
+    error $message
+  }
+  foreach net $named {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "route eco: DRT-1231, [llength $named] more nets cleared"
+}
 global_connect
 check_antennas
 
