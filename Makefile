@@ -149,6 +149,9 @@ x-check:
 # project's own checks, the clock and B0 ones on that extraction. Each step runs even when one fails.
 SIGNOFF_OUT = build/signoff/full
 OWN_CHECKS = check-floorplan scan-sim check-vt check-hold-buffers check-clock-slew check-clock-tree b0-gap x-check
+B0_SIGNOFF = signoff run signoff/prw_b0.toml -j $(NUM_CORES) -D a0_results=$(A0_RESULTS) -D b0_results=$(B0_RESULTS)
+B0_SIGNOFF_OUT = build/signoff/b0
+B0_OWN_CHECKS = check-clock-slew check-clock-tree check-vt check-hold-buffers scan-sim
 
 .PHONY: final signoff
 final: route
@@ -162,6 +165,15 @@ signoff: final
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step PLACED_ODB=$(FINAL_ODB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	done; \
+	if $(MAKE) --no-print-directory eco; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: step eco failed"; fi; \
+	if $(B0_SIGNOFF) --record --out $(B0_SIGNOFF_OUT); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: B0 signoff run failed"; fi; \
+	for step in $(B0_OWN_CHECKS); do \
+	  if SDC_FILE=$(abspath $(B0_SDC)) $(MAKE) --no-print-directory $$step FINAL_ODB=$(B0_RESULTS)/6_final.odb \
+	      PLACED_ODB=$(B0_RESULTS)/6_final.odb SPEF_DIR=$(B0_SIGNOFF_OUT)/parasitics; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: B0 step $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -1,0 +1,107 @@
+# INPUTS
+set a0_odb $::env(A0_ODB)
+set results $::env(B0_RESULTS)
+set reports $::env(B0_REPORTS)
+set sdc_file $::env(B0_SDC)
+foreach file [list $a0_odb $results/5_1_grt.odb $sdc_file] {
+  if {![file readable $file]} {
+    error "b0_route: missing input $file"
+  }
+}
+
+# A0 SNAPSHOT
+set reference [odb::dbDatabase_create]
+odb::read_db $reference $a0_odb
+set start_cells {}
+foreach inst [[[$reference getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  dict set start_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+}
+odb::dbDatabase_destroy $reference
+
+read_db $results/5_1_grt.odb
+set block [ord::get_db_block]
+
+# COUNTS
+# Fill is left out. Antenna diodes come later and are reported by repair_antennas.
+set added 0
+set added_masters {}
+set resized 0
+set moved 0
+set current {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  dict set current $name 1
+  if {![dict exists $start_cells $name]} {
+    incr added
+    dict incr added_masters [$master getName]
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master start_location start_orient
+  if {$start_master ne [$master getName]} { incr resized }
+  if {$start_location ne [$inst getLocation] || $start_orient ne [$inst getOrient]} { incr moved }
+}
+set removed [llength [lmap name [dict keys $start_cells] { if {[dict exists $current $name]} continue; set name }]]
+puts [format "B0 ECO: %d cells added, %d resized, %d moved, %d removed, of %d A0 cells" \
+  $added $resized $moved $removed [dict size $start_cells]]
+foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_masters] {
+  puts [format "  %-24s %6d" $master $count]
+}
+
+# DETAILED ROUTE
+# An ECO route can stop with DRT-1231 on a pin of an untouched net. Those nets lose their wires too and
+# the route runs again.
+set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $results/maze.log \
+  -droute_end_iter 16 -verbose 1 -drc_report_iter_step 5]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set cleared 0
+  foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [string first / $word] > 0} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {!$cleared} {
+    error "b0_route: no net named in: $message"
+  }
+  puts "DRT-1231: $cleared nets cleared, route attempt [expr {$attempt + 1}]"
+}
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/drt_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement [list {*}[lmap vt {L R SL} {
+  list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
+}]]
+check_placement
+global_connect
+
+# OUTPUTS
+write_db $results/6_final.odb
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $results/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical $results/6_final.v
+file copy -force $sdc_file $results/6_final.sdc
