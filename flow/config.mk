@@ -97,7 +97,9 @@ export MAX_ROUTING_LAYER = M7
 # them, so that the sign-off run shows what is left. Slew, setup and hold are repaired again on
 # global-route parasitics by the post-route hook, with the macro clocks trimmed, and not by the flow's
 # own repair, whose incremental route stops on any overflow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Thirty congestion rounds left the overflow in front of the staging column as it was (695 congested
+# gcells after round 10 and 748 after round 20 in global route 07), so five are run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # On the same tree, these left 88,388 violations after the initial detailed route against 107,926.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

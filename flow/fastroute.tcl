@@ -8,3 +8,17 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK TRUNK RULE
+# The tree step gives trunk nets double spacing. With 756 clock-gate clones the trunks cross the
+# congested rows in front of the staging column, and the global router then took the rule off one
+# net at a time, each time with a new round of congestion passes (GRT-0273, global route 07). The rule
+# is taken off every net before global route instead.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "fastroute: non-default rule taken off $ndr_nets nets"

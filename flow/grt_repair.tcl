@@ -56,12 +56,14 @@ foreach inst [$block getInsts] {
 }
 
 # Each repair runs on the last routes, and the changed nets are routed again after legalization.
-# Routing them during the repair, from unlegalized buffers, stopped on GRT-0183.
+# Routing them during the repair, from unlegalized buffers, stopped on GRT-0183. The incremental routes
+# take five congestion rounds, since the main route's thirty left the staging strip's overflow in place
+# (global route 07).
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
 
 # Setup repair here works on the worst third of the failing endpoints. All of them took over 20 minutes
@@ -100,7 +102,7 @@ foreach macro $macros {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
