@@ -22,3 +22,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "fastroute: non-default rule taken off $ndr_nets nets"
+
+# OVERFLOW AFTER THE MAIN ROUTE
+# The flow's incremental route after power recovery stops on any overflow (GRT-0116), where the main
+# route goes on to detailed routing. Every incremental end takes -allow_congestion as the main route
+# does.
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    return [::global_route_stock {*}$args]
+  }
+}
