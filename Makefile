@@ -61,11 +61,14 @@ unit-cells:
 	python3 scripts/unit_cells.py build/unit_synth/reports/asap7/prw/base/synth_stat.txt
 
 # ROUTING AND ROUTED ECO
-# The detailed route is kept as 5_2_route_drt.odb. The timing ECO reads it and writes 5_2_route_eco.odb,
+# Global route runs the project's own step (flow/global_route.tcl). The detailed route is kept as
+# 5_2_route_drt.odb. The timing ECO reads it and writes 5_2_route_eco.odb,
 # which the fill and final steps then take as 5_2_route.odb.
 .PHONY: route route-eco
 route: place
-	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(ORFS) $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
 route-eco:

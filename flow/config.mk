@@ -94,16 +94,15 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # A global route left with a few overflowing gcells still goes on to detailed routing, which can clear
-# them, so that the sign-off run shows what is left. Slew, setup and hold are repaired again on
-# global-route parasitics by the post-route hook, with the macro clocks trimmed, and not by the flow's
-# own repair, whose incremental route stops on any overflow.
+# them, so that the sign-off run shows what is left. The step is the project's own (flow/global_route.tcl),
+# since the flow's stops on overflow after its main route. Setup, hold and slew are repaired on the
+# routed database (ROUTED ECO).
 # Thirty congestion rounds left the overflow in front of the staging column as it was (695 congested
 # gcells after round 10 and 748 after round 20 in global route 07), so five are run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 # On the same tree, these left 88,388 violations after the initial detailed route against 107,926.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # Detailed route 01 took 16 to 43 minutes a pass at this size. The router stops after pass 16 and
 # after one round of antenna repair, so that a run always writes its database and the sign-off run
 # shows what is left.

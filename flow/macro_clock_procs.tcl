@@ -29,11 +29,3 @@ proc first_arrival {pins} {
   }
   return $first
 }
-
-proc last_arrival {pins} {
-  set last -1e9
-  foreach pin $pins {
-    set last [expr {max($last, [early_arrival $pin])}]
-  }
-  return $last
-}
