@@ -233,27 +233,58 @@ Hand-off views
 Both revisions are delivered as the cell `prw` with the same outline,
 pins, macro placement, clock tree and flip-flops, so B0 replaces A0
 without a change to the NP netlist or floorplan. B0 differs from A0
-only by the cells that the ECO adds or resizes and their wires.
+only by the buffers, delay cells and resized cells that its ECO adds
+for 10 ps of hold uncertainty and a 100 ps transition limit on data
+nets, and by their wires.
+
+`make handoff` writes the views of A0 and B0 into `build/handoff/A0`
+and `build/handoff/B0`, and then reads each one back with the tool that
+uses it. It fails on the first view that can't be read.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Contents
-   * - GDS
-     - the routed layout. The SRAM macros are references without layout, since the kit ships none, and are merged at the NP level.
-   * - LEF
-     - outline, pins, obstructions on M1 to M7 and the M9 power straps
-   * - Liberty
-     - timing models at SS, TT and FF, each written with one corner loaded and from constraints without the clock port's driving cell
+     - File
+     - Read back by
+   * - layout
+     - `prw.gds`
+     - KLayout, top cell `prw`
+   * - abstract
+     - `prw.lef`: outline, pins, obstructions on M1 to M7, and the M9 power straps
+     - OpenROAD `read_lef`
+   * - timing models
+     - `prw_SS.lib`, `prw_TT.lib`, `prw_FF.lib`
+     - OpenSTA `read_liberty`
    * - netlist
-     - the Verilog netlist of the final layout
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - the constraints of the `func` and `shift` modes
+     - `prw.v`, the final layout's
+     - OpenSTA `read_verilog` and `link_design`
+   * - parasitics
+     - `prw_SS.spef`, `prw_TT.spef`, `prw_FF.spef`
+     - OpenSTA `read_spef`
+   * - constraints
+     - `prw_func.sdc`, `prw_shift.sdc`
+     - OpenSTA `read_sdc`
 
-The macros have only a typical timing view, so every Liberty figure that
-passes through a macro is an estimate. The Makefile builds all views for
-both revisions from a clean checkout, A0 from the frozen flow and B0 by
-the ECO script on A0's routed database.
+- Each timing model is written in an OpenROAD session of its own, with
+  one corner loaded and from an SDC without a driving cell on the clock
+  ports. With several corners loaded the fast model takes the slow
+  corner's clock-to-output, and the port driver would count into every
+  arc.
+- The models give the port timing and the clock insertion delay of the
+  tile. The port budgets of PRW plan (Timing budgets) count from the
+  mean register clock arrival, so the NP balances `core_clk` to that.
+- The SPEF is sign-off's own extraction. The kit has one set of
+  extraction rules, so the three corners carry the same parasitics.
+- The SDC of each mode is the signed-off constraint set as written on
+  the routed tree. Its port delays refer to register clock pins inside
+  the block, so it serves flat timing with the netlist and SPEF, not
+  the timing models.
+- The SRAM macros are references without layout in the GDS, since the
+  kit ships none, and are merged at the NP level. They have only a
+  typical timing view, so every model figure that passes through a
+  macro is an estimate.
+
+The Makefile builds every view of both revisions from a clean checkout,
+A0 from the frozen flow and B0 by the ECO script on A0's routed
+database (`make signoff`, then `make handoff`).
