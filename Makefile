@@ -159,7 +159,7 @@ B0_OWN_CHECKS = check-clock-slew check-clock-tree check-vt check-hold-buffers sc
 .PHONY: final signoff
 final: route
 	$(MAKE) --no-print-directory route-eco
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 signoff: final
 	@passed=0; failed=0; \
