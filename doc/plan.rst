@@ -253,10 +253,10 @@ Floorplan
 The tile is a rectangle 1.6 times as wide as it is high, and its core
 holds the macros and the placed cells (taps included) at 56%
 utilization. The macros take 16 x 1,556 + 8 x 88 = 25,600 um2 by their
-LEF footprints (33.25 x 46.8 um and 14.63 x 6.0 um). We expect about
-9,000 um2 of placed cells. The outline is recomputed from every
-synthesis until it is frozen, with `A_synth` the synthesized cell area
-and `m` = 2.16 um the margin between outline and core on each side::
+LEF footprints (33.25 x 46.8 um and 14.63 x 6.0 um). The outline was
+recomputed from every synthesis until it was frozen, with `A_synth` the
+synthesized cell area and `m` = 2.16 um the margin between outline and
+core on each side::
 
    A_cells = 1.2 x A_synth         (scan swap, taps, clock tree, repair)
    A_core  = (25,600 + A_cells) / 0.56
@@ -264,9 +264,10 @@ and `m` = 2.16 um the margin between outline and core on each side::
    W       = 1.6 H
 
 `W` and `H` are the outline, and the core is `W - 2m` by `H - 2m`,
-rounded to whole sites (0.054 um) and rows (0.27 um). At 9,000 um2 of
-cells the outline is 320.0 x 200.0 um and the core 315.74 x 195.75 um
-(725 rows).
+rounded to whole sites (0.054 um) and rows (0.27 um). The frozen
+outline holds the 17,946 um2 of placed cells and taps of placement 05:
+a die of 358.344 x 224.100 um and a core of 354.0 x 219.8 um.
+Placement 17 measured 56.5% on it.
 
 A column of four 64x256 macros is 187.2 um high and needs its keep-out
 at both ends, so the core must be at least 191.2 um high. The formula
@@ -283,40 +284,40 @@ the east edge in MY. From west to east:
    :header-rows: 1
 
    * - Region
-     - Width at 9,000 um2
+     - Width
      - Contents
    * - W band
-     - 16 um
+     - 19.9 um
      - command and commit input registers, the four-entry command buffer, slot counts, busy contexts
    * - PA
      - 33.25 um
      - P0 to P3 (`g_slot[0..3].u_payload`), MY, pins east
    * - C1
-     - 36 um
+     - 46.5 um
      - payload wrapper registers, the write fan-out of both intake write ports, each lane's 8-to-1 payload read mux
    * - PB
      - 33.25 um
      - P4 to P7 (`g_slot[4..7].u_payload`), R0, pins west
    * - C2
-     - 86 um
+     - 92.8 um
      - edit-list block, sorter and planner in the west part, return registers and skid buffer along the north edge, staging wrapper registers at the S pins, both lanes and the packer ring in the east part
    * - S
      - 33.25 um
      - staging (`u_stage.g_bank[b].g_half[h]`), R0, pins west
    * - C3
-     - 30 um
+     - 42.0 um
      - FIFO wrapper and pair registers, descriptor queue, flop path, output control
    * - F
      - 33.25 um
      - output FIFO (`u_out_fifo.g_quarter[q]`), R0, pins west
    * - East band
-     - 14.74 um
+     - 19.8 um
      - output register
 
-The channels take any change of the core width in proportion to these
-figures. In a column the four macros abut and are ordered by index from
-the top (S holds bank 0 half 0, bank 0 half 1, bank 1 half 0 and bank 1
-half 1), and the column is centred in the core height.
+In a column the four macros are ordered by index from the top (S holds
+bank 0 half 0, bank 0 half 1, bank 1 half 0 and bank 1 half 1) and
+span the core height, with the spare height shared between the three
+gaps (9.36 um each), which carry logic and routing across the column.
 
 The packer ring sits in C2 beside the lanes rather than beside the
 FIFO. Only the complete word and its controls (about 560 nets) then
@@ -364,13 +365,15 @@ Pins sit on the edge that faces their neighbour:
 
 Keep-outs:
 
-- A 2 um placement halo surrounds each macro column and the edit-list
-  block. Macros within a column or a stack abut.
-- The wrapper input registers are placed in the first rows beyond the
-  halo on the pin edge (see Hold and B0 margins for the net length).
+- A 2 um placement halo surrounds each macro. The banks of an edit-list
+  stack stand 0.48 um apart.
+- The wrapper input registers are locked in a 6 um strip beyond the
+  halo on the pin edge, level with the pins they drive, before global
+  placement (see Hold and B0 margins for the net length). The floorplan
+  check fails on any that ends more than 10 um out.
 - Signals route on M2 to M7. M8 and M9 carry only the power mesh.
-- The channels keep whitespace for the B0 ECO. At 9,000 um2 of cells
-  they are about a quarter full.
+- The channels keep whitespace for the B0 ECO. Placement 17 filled the
+  core to 56.5% with macros, cells and taps.
 
 Every macro obstructs M1 to M4 over its whole area, and M8 and M9 hold
 the mesh, so signals cross a column on M5 to M7. The east-west runs take
