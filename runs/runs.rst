@@ -369,3 +369,66 @@ its record gives at FF. TNS is in ns.
      - not a flow run
      - not a flow run
      - rtl_01_register_pairing.rst
+   * - place 16
+     - clock tree and global route on a placement diverged at 22% (settings before placement 15), with the SRAM input registers at their pin edges; stopped in global route
+     - -70.5 (tree repair, placement wires)
+     - -53.3
+     - +10.0 after repair
+     - not reached
+     - not run
+     - not measured
+     - drt_06_closure.rst
+   * - place 17
+     - detailed placement on the bump-fed grid, converged, registers at their pin edges
+     - +0.4 (placement wires)
+     - 0
+     - not measured
+     - 9.8% at global placement, converged
+     - not run
+     - not measured
+     - drt_06_closure.rst
+   * - cts 09
+     - clock tree on placement 17, clone spans of 24 um, scan_en over four cycles
+     - -26.3 (placement wires)
+     - -4.9
+     - +10.0 after 8,777 hold cells
+     - not reached
+     - not run
+     - not measured
+     - drt_06_closure.rst
+   * - grt 07
+     - global route on cts 09, thirty rounds, stopped in the router's second set of rounds
+     - not measured
+     - not measured
+     - not measured
+     - 748 gcells after round 20
+     - not run
+     - not measured
+     - drt_06_closure.rst
+   * - grt 08
+     - as grt 07 with five rounds and no trunk rule, stopped by the flow on GRT-0116 and EST-0005
+     - not measured
+     - not measured
+     - not measured
+     - 1,280 tracks
+     - not run
+     - not measured
+     - drt_06_closure.rst
+   * - grt 09
+     - the project's own global route step on cts 09
+     - -110.0 (global-route parasitics)
+     - -44.8
+     - -22.8
+     - 1,280 tracks
+     - not run
+     - not measured
+     - drt_06_closure.rst
+   * - drt 06
+     - detailed route, fill and GDS on grt 09; whole sign-off run
+     - -154.4 (sign-off, SS)
+     - -49.6 (sign-off, SS)
+     - -26.3 (sign-off, FF)
+     - 1,280 tracks at global route
+     - 11 markers after pass 16; 16 sign-off DRC markers
+     - not measured
+     - drt_06_closure.rst

@@ -7,99 +7,116 @@ reads the original head from the packet buffer and sends the rewritten
 head out as 64-byte words, one a cycle, at up to 200 million commits a
 second. It is built in ASAP7 at 1.0 GHz as one flat block with 24 SRAM
 macros (8 edit-list banks, 8 payload banks, 4 head-staging and 4
-output-FIFO macros).
+output-FIFO macros). Two revisions are planned: A0 as built, and B0, an
+ECO on A0's routed database for 10 ps of hold uncertainty and a 100 ps
+transition limit.
 
-![routed design, detailed route 05](doc/route.png)
+![routed design, detailed route 06](doc/route.png)
 
-The design is **not signed off**. The RTL, testbench, constraints, scan
-chains and the whole flow to GDS are in place, the function targets are
-met and the outline is frozen. Routed database 05
-(`runs/drt_05_final_grid.rst`) routed with no violation, and the whole
-`signoff run` on it passes routing, DRC, LVS, the grid, the macros,
-power, equivalence with the synthesized netlist, the gate-level bench
-and every function check. It misses setup by 198 ps and hold by 53 ps, with no
-timing repair after the clock tree; a few leaf clock nets reach 200 ps
-of slew; the staging write data has up to 475 ps of data slew; the
-static drop is 16%, against 3%, at 233.8 mW where 112 mW was planned;
-and the `rtl` check does not match the output FIFO. The B0 gap predicts
-9,470 ECO cells against about 2,000. `signoff/pending` lists every open
-item with its figure.
+The design is **not signed off**, and release 1.0 is not made. A0's
+RTL, testbench, constraints, scan chains, power grid and the whole flow
+to GDS are in place, the function targets are met and the outline is
+frozen. Routed database 06 (`runs/drt_06_closure.rst`) is A0's latest.
+Its whole `signoff run` passes the bench, coverage, mutants,
+equivalence, the gate-level bench, crossings, structure, grid, macros,
+placement, power and the static drop (2.28% on VDD and 2.01% on VSS,
+against 3%). It misses setup at SS by 154.4 ps, hold at FF by 26.3 ps,
+data slew at 2,307 pins and port-register skew by 40.6 ps, and eleven
+routing markers at one spot in front of a payload macro leave three
+shorts for LVS and sixteen DRC markers. The routed timing ECO and the
+B0 ECO are written but have not run on this database, so B0 has no
+routed database yet. `signoff/pending` lists every open item with its
+figure and cause.
 
 ## Targets and results
 
-Function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on the RTL of commit 61583e4, which is the latest. Placement figures come from placement 12
-(`runs/place_12_head_copies.rst`, commit 3fe01d4), at SS in `func` with scan flops, OCV and
-uncertainty, on ideal clocks. Routed figures come from the whole sign-off run and the project's own
-checks on routed database 05 (placement 13, clock tree 08 on the final grid, detailed route 05).
+Function figures come from the whole `signoff run` on routed database 06
+(commit 48e090f, RTL of commit 61583e4). Routed figures come from the
+same run and from the project's own checks on its extraction. B0 figures
+come from the B0 ECO on routed database 05 (`runs/eco_01_b0_on_database_05.rst`),
+whose detailed route was stopped; B0 has no routed database.
 
-| Target | Limit | Measured | Status |
-|---|---|---|---|
-| Throughput (`bench_mpps`) | at least 200 Mpps | 206.5 Mpps | met |
-| First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | met |
-| Testbench runs | all pass, under 40 s | 12 of 12 pass | met |
-| Line and branch coverage | 90% each | 99.85% and 99.53% | met |
-| Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | met |
-| Synthesized cells | 150,000 at most | 122,042 (first synthesis 176,914) | met |
-| Placed cells | about 50,000 planned | 132,161 and 10,120 taps (placement 12) | missed |
-| Setup WNS at placement | -50 ps or better | -8.9 ps (TNS -0.012 ns) | met |
-| Hold at placement, SS, ideal clocks | 0 ps or better | +21.4 ps | met |
-| SLVT share | at most 28% | 5.27% of cells, routed | met |
-| Utilization | 56% | 55.8% at placement 12, 58.7% routed | met |
-| Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | met |
-| Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | met |
-| Packer lanes (`PACKER_LANES`) | 1 to 2 | 2 (one lane gives 112 Mpps) | met |
-| Setup WNS, routed, SS | 0 ps or better | -197.5 ps (TNS -149.8 ns) | missed |
-| Hold WNS, routed, FF | 0 ps or better | -52.5 ps, 65 endpoints | missed |
-| Clock slew at every tree pin | at most 80 ps | 200.5 ps at SS, 4 register pins | missed |
-| Register clock slew at TT | at most 60 ps | 197.2 ps | missed |
-| Data slew | at most 150 ps | 474.7 ps at SS, 1,252 pins | missed |
-| Flop skew at FF | none set; hold and B0 depend on it | 84.5 ps routed | open |
-| Macro clock lead at FF | 40 to 60 ps | 2 of 24 macros inside | missed |
-| Hold-buffer area | under 10% | 3.60% (9,748 cells) | met |
-| Global route overflow | none | none (grt 06) | met |
-| Detailed routing | no violation | none after pass 8 of detailed route 05 | met |
-| DRC, antennas | no class beyond a stock block's | pass | met |
-| LVS | no open or short | pass | met |
-| Static IR drop | at most 3% per rail | 16.1% on VDD, 16.3% on VSS | missed |
-| Power (sign-off workload, TT) | none set | 233.8 mW | measured |
-| B0 gap | about 2,000 cells | 9,470 cells predicted | missed |
+| Target | Limit | A0 | B0 | Status |
+|---|---|---|---|---|
+| Throughput (`bench_mpps`) | at least 200 Mpps | 206.5 Mpps | same RTL | met |
+| First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | same RTL | met |
+| Latency right behind the commands | reported | 18 cycles | same RTL | outside the target |
+| Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
+| Testbench runs | all pass | 16 of 16 items | not run | met |
+| Line and branch coverage | 90% each | 99.85% and 99.53% | not run | met |
+| Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | not run | met |
+| Synthesized cells | 150,000 at most | 122,042 | not run | met |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 135,547 and 10,120 taps (placement 17) | not run | planned size corrected |
+| Global placement | converged | overflow 0.098 at iteration 1,238 | not run | met |
+| Setup WNS at placement | -50 ps or better | +0.4 ps (TNS 0) | not run | met |
+| Setup WNS, routed, SS | 0 ps or better | -154.4 ps, 1,992 endpoints (TNS -49.6 ns) | -150.2 ps (repair session on database 05) | missed |
+| Hold WNS, routed, FF | 0 ps or better | -26.3 ps, 668 endpoints | +2.0 ps (repair session, B0 SDC) | missed |
+| Data slew | at most 150 ps (B0 100 ps) | 343.6 ps at SS, 2,307 pins | 80 pins over 100 ps (repair session) | missed |
+| Clock slew at every tree pin | at most 80 ps | 146.2 ps at SS, 22 leaf-buffer inputs on one trunk net | not run | missed |
+| Register clock slew at TT | at most 60 ps | 38.4 ps | not run | met |
+| Port-register skew | at most 50 ps | 90.6 ps at SS, 443 of 5,710 port registers | not run | missed |
+| Flop skew | about 50 ps planned | 143.4 ps at SS, 100.1 ps at FF | not run | missed |
+| Macro clock lead at FF | 40 to 60 ps | 5 of 24 macros inside | not run | missed |
+| SLVT share | at most 28% | 5.55% of cells | not run | met |
+| Hold-buffer area | under 10% | 3.13% (8,777 cells) | not run | met |
+| Utilization | 56% | 56.5% placed, 59.5% routed | not run | met |
+| Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline | met |
+| Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | not run | met |
+| Global route overflow | none | 1,280 tracks after five rounds | not run | missed |
+| Detailed routing | no violation | 11 markers after 16 passes, at one spot | not run | missed |
+| DRC | no class beyond a stock block's | 16 markers of M4.AUX.3 and M4.S.1 at that spot | not run | missed |
+| LVS | no open or short | 3 shorts at that spot | not run | missed |
+| Static IR drop | at most 3% per rail | 2.28% on VDD and 2.01% on VSS | not run | met |
+| Power (sign-off workload, TT) | none set | 245.9 mW (173.9 mW in the cells and macro views, 72 mW added for the macros) | not run | measured |
+| B0 gap | about 2,000 cells | 12,978 cells predicted | 4,063 added or resized on database 05 | missed |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 4,063 and 260 moved (database 05) | missed |
+| B0 equivalence and frozen items | proved, unchanged | | 603 of 603 outputs, 18,418 registers; no frozen change (database 05) | met |
 
-The outline is frozen at a die of 358.3 x 224.1 um (80,297 um2) and a
-core of 354.0 x 219.8 um (77,813 um2). It holds the 25,600 um2 of macros
-and the 17,946 um2 of cells and taps placed in placement 05 at 56%, and
-placement 12 measured 55.8%.
+CI (`make ci`) passed in 16 min 35 s on commit eafa429 on this machine,
+with 6 cores.
 
 Known weaknesses:
 
-- Control mutants survive, and no check from the specification catches
-  them: two of twenty at commit 61583e4 (the age order of payload reads
-  and the planner's room test), and in an earlier draw also the register
-  error bit. Probes in a scratch copy of the bench showed the age order
-  of payload reads between waiting commits never coming into play, and
-  the register error bit always taking the same value. The planner's
-  room test at a backlog of exactly five words, inverted, delays one
-  issue by a cycle between back-to-back commits (206.2 against
-  206.5 Mpps), which neither document bounds. These are probes, not
-  proofs.
-- The latency target holds for a commit whose commands were accepted at
-  least eight cycles earlier, as the interface states. A commit right
-  behind its commands measures 19 cycles.
-- Global placement diverges after its second timing pass in most runs,
-  placements 11 and 12 included (`runs/place_06_divergence.rst`). The
-  placer then goes back to its snapshot at about 21% overflow. Placement
-  12 met its target from there, and a run without the timing passes was
-  far worse (placement 12b), so the flow keeps them and has no other
-  guard.
-- Global placement on the final power grid did not converge, so the
-  cells are placed on a grid with M6 pairs every 10.8 um, and the
-  clock-tree step rebuilds the grid with a pair across every edit-list
-  bank (`runs/drt_05_final_grid.rst`).
-- The `rtl` check of sign-off reads 1,083 registers of the output FIFO
-  and the staging write enable as different from the RTL, and leaves
-  9,359 registers unmatched, while `equiv` proves the final netlist equal
-  to the synthesized one and the bench passes on both netlists. The
-  cause is not traced yet.
+- Two of twenty control mutants survive, and no behaviour that the
+  specification states tells either apart. Inverting the head entry's
+  index bit in the valid test of the payload-read scan matters only while
+  the oldest commit waits for a payload read, and probes counted no such
+  cycle in 36 runs. Inverting the lane 0 crossing bit of the room test
+  holds back one segment at a backlog of exactly five words, which occurs
+  only at a word boundary. That costs 206.5 against 206.2 Mpps on the
+  sign-off workload and at most 0.3 Mpps on other streams of the
+  throughput case, which neither document bounds. An earlier draw also
+  left the register error bit, which probes showed always taking the
+  same value. These are probes, not proofs.
+- The latency target holds at 16 cycles for a commit whose commands
+  were accepted at least eight cycles earlier and whose first word holds
+  no original byte past byte 127. A commit right behind its commands
+  measures 18 cycles (`bench_first_word_cycles_behind_commands`). A first
+  word of bytes past 127 waits for head word 2 or 3, and the plan's case
+  (a delete of bytes 0 to 191 and seven 1-byte overwrites) measures 18
+  cycles as planned and 19 right behind its commands
+  (`bench_first_word_cycles_past_byte_127`). Both are outside the
+  target and have figures of their own.
+- The `rtl` check of sign-off reads about 10,400 registers as different
+  from the RTL. The cause is the check's pairing of registers that
+  synthesis merged, which fails once the output FIFO shares the design
+  with other logic (`runs/rtl_01_register_pairing.rst`). Every unit
+  passes the check alone, `make rtl-read` holds the output FIFO to its
+  RTL (3,142 of 3,142 registers), `equiv` proves the final netlist equal
+  to the synthesized one and the bench passes on both netlists.
+- Synthesis merges the select copies that the RTL marks `keep`: each
+  rotator's 48 shift-select registers end as 6 and the packer's 16 drain
+  selects as 2, so every select drives 512 mux bits through repair
+  buffers instead of 64. The flow's synthesis script does not keep them
+  apart yet.
+- The locked `[power]` figures are added by sign-off to the macro views'
+  own power (2.8 mW for each macro, accessed or not), so the drop
+  analysis charges 6.9 mW for each 64x256 and 3.8 mW for each 64x28
+  against the 4 and 1 mW that the requirements give, 233.8 mW in all
+  where the requirements' figures give 164.9 mW.
+- The SRAM input registers stand at their pin edges, and global route
+  finds its overflow in front of the staging column, where the registers'
+  inputs and the read data cross the same rows.
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
@@ -113,16 +130,23 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (16.6 minutes here on 6 cores) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
+| `make route` | the clock tree, the project's global route step and detailed routing |
+| `make route-eco` | setup, hold and slew repair on the routed database with its extraction, as a database of its own |
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
 | `make early` | `signoff run --early` on a placed database |
-| `make power-sources` | prints the feed points of `signoff/prw.toml` from the floorplan's grid |
+| `make power-sources` | prints the feed points of `signoff/prw.toml` from the bump map |
+| `make power-units` | power by group and by unit from the sign-off run |
+| `make unit-cells` | cells by unit, from a synthesis that keeps the hierarchy |
+| `make rtl-read` | the output FIFO alone through sign-off's `rtl` check |
 | `make route-image` | the routed picture of the final database |
-| `make signoff` | the flow to GDS, the whole `signoff run` with `--record`, and the project's own checks |
+| `make signoff` | A0's flow to GDS, the whole `signoff run` with `--record` and the project's own checks, then the B0 ECO, B0's sign-off and its checks |
+| `make eco` | the B0 ECO on A0's routed database |
+| `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of A0 and B0 in `build/handoff`, each read back by the tool that uses it |
 | `make check-vt`, `check-hold-buffers`, `check-clock-slew`, `check-clock-tree`, `b0-gap`, `x-check` | the project's own checks on the final database (`x-check` on the synthesized netlist) |
 
 `build/` holds every run's output and is never committed.
@@ -134,10 +158,11 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `rtl/` | SystemVerilog, one module per file, and the macro simulation models |
 | `tb/` | the top-level testbench |
 | `model/` | the reference model and the case generator |
-| `tests/cases/` | case files written by the model |
+| `tests/cases/` | case files written by the model, and the small designs of `make rtl-read` |
 | `constraints/` | the SDC for both modes |
-| `flow/` | ORFS configuration and Tcl hooks |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `flow/` | ORFS configuration, Tcl hooks and the project's own steps |
+| `eco/` | the B0 ECO, its SDC patch and the hand-off view scripts |
+| `scripts/` | the project's own checks and reports |
+| `signoff/` | sign-off configurations of A0 and B0, locked limits and open items |
 | `doc/` | interface, plan, integration notes and the design review |
 | `runs/` | the run table and a record of each deciding run |
