@@ -54,7 +54,7 @@ mesh and the kit's rules.
      - B0 cannot close macro input hold or the slew of long flip-flop nets within 3,000 cells. One macro with 0 to 5 ps of A0 hold slack costs 264 cells, and a net from a frozen flip-flop over about 12 um fails 100 ps.
      - high
      - A0 closes macro input hold with 10 ps of uncertainty at FF in both modes and sizes flip-flop-to-macro nets for 100 ps at SS. Each routed A0 run gives the B0 gap report.
-     - B0 gap report (`make b0-gap`) on each routed A0 database, and the B0 sign-off counts of cells added or resized and instances moved (on routed database 05 it predicts 9,470 cells, mostly hold at flip-flops, so R7 is not yet met; the B0 sign-off has not run)
+     - B0 gap report (`make b0-gap`) on each routed A0 database, and the B0 sign-off counts of cells added or resized and instances moved (on routed database 06 it predicts 12,978 cells, mostly hold at flip-flops and slow data nets, since no repair ran after the tree; the B0 ECO on routed database 05 took 4,063 cells, so R7 is not yet met)
    * - R8
      - With a plain synchronous reset `cmd_ready` stays high for an edge after the reset has started, so the cluster counts a command that the intake then drops.
      - medium
@@ -74,7 +74,7 @@ mesh and the kit's rules.
      - An 80 ps clock slew at every corner does not give 60 ps at register clock pins at TT, because the wire's part of a slew does not scale with the corner.
      - medium
      - Both limits are stated and both are measured.
-     - `make check-clock-slew` at every pin of the tree at TT, SS and FF in both modes, failing on a miss over 80 ps (on the first tree, clock tree 01, it fails with 139.8 ps behind the intake entry gates, and on routed database 05 with 200.5 ps on one leaf net). The 60 ps at register clock pins at TT is judged by the sign-off clocks check.
+     - `make check-clock-slew` at every pin of the tree at TT, SS and FF in both modes, failing on a miss over 80 ps (on the first tree, clock tree 01, it fails with 139.8 ps behind the intake entry gates, on routed database 05 with 200.5 ps on one leaf net, and on routed database 06 with 146.2 ps at leaf-buffer inputs on one trunk net). The 60 ps at register clock pins at TT is judged by the sign-off clocks check, and routed database 06 gives 38.4 ps.
    * - R12
      - Chain 15 cannot hold only the ring flip-flops and also match the other chains, since the ring domain has about a hundred flip-flops against over ten thousand in the core.
      - low

@@ -36,6 +36,13 @@ and met timing on placement wires (+0.4 ps, TNS 0). Placement took
 check passes with 4,492 wrapper registers within 10 um of their pin
 edges, at 56.5% utilization.
 
+Placement 16 had run before the settings of placement 15, with the
+registers at their pin edges and the clone span bound. Its global
+placement went back to a snapshot at 22% overflow, its tree's repair
+ended at -70.5 ps (TNS -53.3 ns) on placement wires with 7,147 hold
+cells, and it was stopped in global route once placement 15 had shown
+the cause of the divergence.
+
 Clock tree 09
 -------------
 
