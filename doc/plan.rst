@@ -757,6 +757,10 @@ and 11.1 mV on VSS, but global placement diverged on that grid in both
 runs we made, before the placer settings of placement 15. We keep
 21.6 um, and the 6 mV left under 21 mV covers the lower stack's excess.
 
+Routed database 06, placed and routed on this grid, reads 2.28% on VDD
+(15.9 mV at worst, 5.7 mV on average) and 2.01% on VSS in its whole
+sign-off run, at 245.9 mW.
+
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
