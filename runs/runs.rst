@@ -383,7 +383,7 @@ its record gives at FF. TNS is in ns.
      - +0.4 (placement wires)
      - 0
      - not measured
-     - 9.8% at global placement, converged
+     - 9.9% at global placement, converged
      - not run
      - not measured
      - drt_06_closure.rst

@@ -47,7 +47,7 @@ whose detailed route was stopped; B0 has no routed database.
 | Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | not run | met |
 | Synthesized cells | 150,000 at most | 122,042 | not run | met |
 | Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 135,547 and 10,120 taps (placement 17) | not run | planned size corrected |
-| Global placement | converged | overflow 0.098 at iteration 1,238 | not run | met |
+| Global placement | converged | overflow 0.099 at iteration 1,238 | not run | met |
 | Setup WNS at placement | -50 ps or better | +0.4 ps (TNS 0) | not run | met |
 | Setup WNS, routed, SS | 0 ps or better | -154.4 ps, 1,992 endpoints (TNS -49.6 ns) | -150.2 ps (repair session on database 05) | missed |
 | Hold WNS, routed, FF | 0 ps or better | -26.3 ps, 668 endpoints | +2.0 ps (repair session, B0 SDC) | missed |
