@@ -25,8 +25,10 @@ data slew at 2,307 pins and port-register skew by 40.6 ps, and eleven
 routing markers at one spot in front of a payload macro leave three
 shorts for LVS and sixteen DRC markers. The routed timing ECO and the
 B0 ECO are written but have not run on this database, so B0 has no
-routed database yet. `signoff/pending` lists every open item with its
-figure and cause.
+routed database yet. The run's verdict is SIGNOFF FAIL: routing, drc and
+lvs fail at that spot, and ir failed only on its pending row, which its
+pass left stale and which is now removed. `signoff/pending` lists every
+open item with its figure and cause.
 
 ## Targets and results
 
