@@ -430,5 +430,5 @@ its record gives at FF. TNS is in ns.
      - -26.3 (sign-off, FF)
      - 1,280 tracks at global route
      - 11 markers after pass 16; 16 sign-off DRC markers
-     - not measured
+     - 20,422
      - drt_06_closure.rst
