@@ -221,6 +221,23 @@ pins, 668 hold endpoints at FF and a B0 gap of 12,978 cells. The
 wrapper registers at the pin edge of staging bank 1 half 0 are the
 latest sinks of the tree, which sets the port skew and the flop skew.
 
+The worst setup path runs inside the sorter. Most of it is a chain of
+five placement buffers that carries one signal to about a hundred loads
+in series, with 400 ps between the first and the last::
+
+   u_sorter.a_holds_before[11]$_DFF_P_/QN (SDFHx1)            0.5470
+   place58518/Y (BUFx3)     20.4 fF                            0.8641
+   place58517/Y (BUFx5)     10 loads                           0.9358
+   place58515/Y (BUFx5)     26 loads                           1.0294
+   place58514/Y (BUFx5)     16 loads                           1.1116
+   place58513/Y (BUFx3)     16 loads                           1.1851
+   place58512/Y (BUFx5)     33 loads                           1.2594
+   u_sorter.cut_next[249]$_DFF_P_/D                            1.5349
+   slack (VIOLATED)                                           -0.1544
+
+The tree's repair worked on placement wires, where such a chain looked
+short, and no repair ran on the routed wires.
+
 Not run or not checked
 ----------------------
 
