@@ -62,8 +62,9 @@ unit-cells:
 
 # ROUTING AND ROUTED ECO
 # Global route runs the project's own step (flow/global_route.tcl). The detailed route is kept as
-# 5_2_route_drt.odb. The timing ECO reads it and writes 5_2_route_eco.odb,
-# which the fill and final steps then take as 5_2_route.odb.
+# 5_2_route_drt.odb. The timing ECO reads it and writes 5_2_route_eco.odb, which the fill and final
+# steps then take as 5_2_route.odb. It is not part of make final yet, since it has not run on a routed
+# database of this flow (runs/drt_06_closure.rst).
 .PHONY: route route-eco
 route: place
 	$(ORFS) $(RESULTS)/4_cts.odb
@@ -158,7 +159,6 @@ B0_OWN_CHECKS = check-clock-slew check-clock-tree check-vt check-hold-buffers sc
 
 .PHONY: final signoff
 final: route
-	$(MAKE) --no-print-directory route-eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 signoff: final

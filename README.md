@@ -137,7 +137,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
 | `make route` | the clock tree, the project's global route step and detailed routing |
-| `make route-eco` | setup, hold and slew repair on the routed database with its extraction, as a database of its own |
+| `make route-eco` | setup, hold and slew repair on the routed database with its extraction, as a database of its own (not yet run on this flow, and not part of `make signoff`) |
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
 | `make early` | `signoff run --early` on a placed database |
