@@ -111,8 +111,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ROUTED ECO
 # The last setup, hold and slew misses are repaired on the routed database with extracted parasitics
-# (flow/route_eco.tcl). There and at global route, data nets are repaired to 100 ps at SS, the B0 limit,
-# since a net from a frozen flop that passes 150 ps but not 100 ps would cost B0 a buffer.
+# (flow/route_eco.tcl). Data nets are repaired to 100 ps at SS there, the B0 limit, since a net from a
+# frozen flop that passes 150 ps but not 100 ps would cost B0 a buffer.
 export DATA_SLEW_MARGIN = 34
 
 # REPORTS
