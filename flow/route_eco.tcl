@@ -7,17 +7,21 @@ set block [ord::get_db_block]
 # EXTRACTION
 # Each corner reads the extracted file by name, since one read for both left fast-corner hold off. Nets
 # that the repair adds take the placement estimate.
+proc extract_and_report {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_and_report
 
 # SNAPSHOT
 # Cells are compared with this after the repair, so that only new and resized ones are legalized and
@@ -107,12 +111,5 @@ global_connect
 check_antennas
 
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_and_report
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
