@@ -74,7 +74,7 @@ whose detailed route was stopped; B0 has no routed database.
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 4,063 and 260 moved (database 05) | missed |
 | B0 equivalence and frozen items | proved, unchanged | | 603 of 603 outputs, 18,418 registers; no frozen change (database 05) | met |
 
-CI (`make ci`) passed in 16 min 35 s on commit eafa429 on this machine,
+CI (`make ci`) passed in 18 min 15 s on commit caa787e on this machine,
 with 6 cores.
 
 Known weaknesses:
@@ -132,7 +132,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (16.6 minutes here on 6 cores) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (about 18 minutes here on 6 cores) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
