@@ -62,9 +62,9 @@ unit-cells:
 
 # ROUTING AND ROUTED ECO
 # Global route runs the project's own step (flow/global_route.tcl). The detailed route is kept as
-# 5_2_route_drt.odb. The timing ECO reads it and writes 5_2_route_eco.odb, which the fill and final
-# steps then take as 5_2_route.odb. It is not part of make final yet, since it has not run on a routed
-# database of this flow (runs/drt_06_closure.rst).
+# 5_2_route_drt.odb. The timing ECO reads it, writes its repair and global route as
+# 5_2_route_eco_grt.odb and its detailed route as 5_2_route_eco.odb, which the fill and final steps
+# then take as 5_2_route.odb.
 .PHONY: route route-eco
 route: place
 	$(ORFS) $(RESULTS)/4_cts.odb
@@ -72,9 +72,14 @@ route: place
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
-route-eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+route-eco: $(RESULTS)/5_2_route_eco.odb
 	cp $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
+
+$(RESULTS)/5_2_route_eco_grt.odb: $(RESULTS)/5_2_route_drt.odb flow/route_eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
+$(RESULTS)/5_2_route_eco.odb: $(RESULTS)/5_2_route_eco_grt.odb flow/route_eco_drt.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_drt
 
 # MODEL AND CASES
 .PHONY: cases model-test
@@ -108,7 +113,7 @@ FINAL_ODB = $(RESULTS)/6_final.odb
 SPEF_DIR ?=
 CORNER_SPEF = $(if $(SPEF_DIR),SPEF_FILE=$(SPEF_DIR)/$$corner.spef)
 
-# The [power] feed points of signoff/prw.toml, from the floorplan's grid.
+# The [power] feed points of signoff/prw.toml and signoff/prw_b0.toml, from the floorplan's grid.
 # Power by group and by unit, from the sign-off run's power of each instance and the final netlist.
 .PHONY: power-units
 power-units:
@@ -159,6 +164,7 @@ B0_OWN_CHECKS = check-clock-slew check-clock-tree check-vt check-hold-buffers sc
 
 .PHONY: final signoff
 final: route
+	$(MAKE) --no-print-directory route-eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 signoff: final

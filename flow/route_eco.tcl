@@ -30,6 +30,61 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CLOCK WIRES
+# Routed database 06 had 146 ps of slew at five leaf-buffer inputs 45 um from their trunk driver, on
+# M2 to M4. A buffer halfway along, driving only the late loads, splits each such wire before data
+# repair sees the new arrivals.
+set clock_slew_limit 75.0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
+  if {$sta_net eq ""} continue
+  set driver ""
+  set late {}
+  set late_x 0.0
+  set late_y 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set slew 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew $edge max] * 1e12)}]
+      }
+    }
+    if {$slew > $clock_slew_limit} {
+      lassign [$iterm getAvgXY] found x y
+      lappend late $pin
+      set late_x [expr {$late_x + $x}]
+      set late_y [expr {$late_y + $y}]
+    }
+  }
+  if {![llength $late] || $driver eq ""} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set x [ord::dbu_to_microns [expr {round(($driver_x + $late_x / [llength $late]) / 2)}]]
+  set y [ord::dbu_to_microns [expr {round(($driver_y + $late_y / [llength $late]) / 2)}]]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $sta_net -load_pins $late -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split]
+  foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  puts "route eco: [$net getName] split for [llength $late] loads at ($x, $y)"
+  incr split_nets
+}
+puts "route eco: $split_nets clock nets split"
+if {$split_nets} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  }
+}
+
 # REPAIR
 # Data nets are repaired to 100 ps at SS and hold to 10 ps beyond A0's own limits, so that the B0 ECO,
 # with its 100 ps limit and 10 ps of hold uncertainty on the frozen flops and macros, fits its cap.
@@ -83,33 +138,11 @@ foreach net [dict keys $nets] {
 }
 puts "route eco: $moved cells moved, [dict size $nets] nets to route again"
 
+source $::env(FLOW_SCRIPTS)/fastroute.tcl
+
 # On a routed block global_route routes only the nets without wires, around the wires that stay. The
 # incremental route was still maze routing after 25 minutes on a change of this size in the B0 ECO.
 global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 
-# DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin of a net that was not touched. The nets that its message
-# names lose their wires too, and it runs again.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  set named [lmap word [regexp -all -inline {[^\s'"(),]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    set net
-  }]
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![llength $named]} {
-    error $message
-  }
-  foreach net $named {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "route eco: DRT-1231, [llength $named] more nets cleared"
-}
-global_connect
-check_antennas
-
-# RESULT
-extract_and_report
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_grt.odb
