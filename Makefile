@@ -64,7 +64,8 @@ unit-cells:
 # Global route runs the project's own step (flow/global_route.tcl). The detailed route is kept as
 # 5_2_route_drt.odb. The timing ECO reads it, writes its repair and global route as
 # 5_2_route_eco_grt.odb and its detailed route as 5_2_route_eco.odb, which the fill and final steps
-# then take as 5_2_route.odb.
+# then take as 5_2_route.odb. It is left out of make final, since on routed database 06 it ended worse
+# than it began (runs/drt_07_route_eco.rst).
 .PHONY: route route-eco
 route: place
 	$(ORFS) $(RESULTS)/4_cts.odb
@@ -164,7 +165,6 @@ B0_OWN_CHECKS = check-clock-slew check-clock-tree check-vt check-hold-buffers sc
 
 .PHONY: final signoff
 final: route
-	$(MAKE) --no-print-directory route-eco
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 signoff: final

@@ -2,7 +2,7 @@ PRW integration
 ===============
 
 The network processor holds eight PRW tiles, one beside each
-packet-engine cluster. A tile is a hard block of about 320 x 200 um with
+packet-engine cluster. A tile is a hard block of 358.3 x 224.1 um with
 each interface on the edge that faces its neighbour. The cluster's
 command and commit ports are on the west edge, the packet buffer's on
 the north, the output consumer's on the east, and the register ring,

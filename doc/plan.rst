@@ -1062,6 +1062,22 @@ each with its reason in the constraints:
   in A0. About 4,500 nets are held to it by placing the wrapper
   registers at the pin edge and by a stronger driver where needed.
 
+Both margins are written into the routed ECO (`make route-eco`), which
+repairs the routed database on its own extraction:
+
+- Hold is repaired to 10 ps beyond A0's own limit at FF
+  (`HOLD_SLACK_MARGIN`), which is B0's extra 5 ps with 5 ps to spare
+  for the wires that B0's own cells change.
+- Slew is repaired on every data net, not only on those into macros,
+  with a margin of 34% (`DATA_SLEW_MARGIN`), so that 150 ps becomes
+  99 ps at SS. A net that the B0 check finds over 100 ps would cost B0
+  a buffer whatever drives it.
+
+On routed database 06 the ECO's repair met both margins on its
+estimate, but routing the changed nets again undid them (hold -42.8 ps
+at FF after it), so it is not part of `make final` and A0 is built
+without them (Detailed route 07 in the run records).
+
 Everything else in A0 is closed to A0's own figures. From the first
 routed A0 run on, the flow writes the B0 gap report, which reads the A0
 database with B0's constraints and gives:

@@ -52,8 +52,18 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $added_mas
 }
 
 # DETAILED ROUTE
-# An ECO route can stop with DRT-1231 on a pin of an untouched net. Those nets lose their wires too and
-# the route runs again.
+# Every data net is routed again on its global route, and the clock nets keep their wires. With every
+# untouched wire kept, the router's first passes route only the changed nets and may not move the wires
+# in their way, and the routed A0 ECO on database 06 counted 2.4 million violations at 40% of the first
+# pass. An ECO route can stop with DRT-1231 on a pin of an untouched net. Those nets lose their wires
+# too and the route runs again.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "B0 route: wires of $cleared data nets cleared"
 set route_args [list -output_drc $reports/5_route_drc.rpt -output_maze $results/maze.log \
   -droute_end_iter 16 -verbose 1 -drc_report_iter_step 5]
 for {set attempt 1} {1} {incr attempt} {

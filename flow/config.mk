@@ -95,8 +95,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # A global route left with a few overflowing gcells still goes on to detailed routing, which can clear
 # them, so that the sign-off run shows what is left. The step is the project's own (flow/global_route.tcl),
-# since the flow's stops on overflow after its main route. Setup, hold and slew are left to the routed
-# ECO (ROUTED ECO).
+# since the flow's stops on overflow after its main route. The routed ECO (ROUTED ECO) is not part of
+# make final.
 # Thirty congestion rounds left the overflow in front of the staging column as it was (695 congested
 # gcells after round 10 and 748 after round 20 in global route 07), so five are run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose

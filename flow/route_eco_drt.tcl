@@ -4,9 +4,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-# Nets that kept their wires are routed again only where a marker lies, so the router's first passes
-# route the changed nets alone. It can stop with DRT-1231 on a pin of a net that was not touched. The
-# nets that its message names lose their wires too, and it runs again.
+# Every signal net is routed again on its global route. With the untouched wires kept, the router's
+# first pass routes only the changed nets and may not move the wires in their way: on routed database
+# 06 it counted 2.4 million violations at 40% of that pass, on M2 and M3 at the pins of the new cells.
+# It can stop with DRT-1231 on a pin of a net that was not touched. The nets that its message names
+# lose their wires too, and it runs again.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "route eco: wires of $cleared nets cleared"
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {

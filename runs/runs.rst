@@ -432,3 +432,12 @@ its record gives at FF. TNS is in ns.
      - 11 markers after pass 16; 16 sign-off DRC markers
      - 20,422
      - drt_06_closure.rst
+   * - drt 07
+     - routed ECO on database 06 (repair on extraction, every signal net routed again), fill and GDS; no sign-off run
+     - -197.9 (own extraction, SS)
+     - -71.6
+     - -42.8
+     - 513 tracks at the ECO's global route
+     - 69 markers after pass 16
+     - not measured
+     - drt_07_route_eco.rst

@@ -137,7 +137,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
 | `make route` | the clock tree, the project's global route step and detailed routing |
-| `make route-eco` | setup, hold and slew repair on the routed database with its extraction, as a database of its own (not yet run on this flow, and not part of `make signoff`) |
+| `make route-eco` | the routed ECO: clock-wire splits and slew, setup and hold repair on the routed database with its extraction, then global and detailed routing (not part of `make final`, since on database 06 it ended worse, `runs/drt_07_route_eco.rst`) |
+| `make final` | `make route`, fill, the final report and the GDS |
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
 | `make early` | `signoff run --early` on a placed database |
