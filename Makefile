@@ -241,9 +241,11 @@ B0_INPUTS = A0_ODB=$(A0_RESULTS)/6_final.odb SPEF_DIR=$(A0_SPEF_DIR) B0_SDC=$(B0
 eco: $(B0_RESULTS)/6_final.gds
 	grep -h "^B0 \|^  [A-Z].*_ASAP7_" $(B0_LOGS)/eco.log $(B0_LOGS)/route.log
 
+# patch will not write through a symbolic link in the path, which build/ can be, so every patch here
+# writes to its standard output.
 $(B0_SDC): constraints/prw.sdc eco/prw_b0.sdc.patch
 	mkdir -p $(B0_RESULTS)
-	patch -s -o $@ constraints/prw.sdc eco/prw_b0.sdc.patch
+	patch -s -o - constraints/prw.sdc eco/prw_b0.sdc.patch > $@
 
 $(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(B0_SDC) eco/b0_eco.tcl
 	mkdir -p $(B0_REPORTS) $(B0_LOGS)
@@ -283,8 +285,11 @@ VIEW_ODB = $(VIEW_RESULTS)/6_final.odb
 views:
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
 	cp constraints/prw.sdc $(VIEW_DIR)/prw_signoff.sdc
-	for file in $(VIEW_PATCHES); do patch -s $(VIEW_DIR)/prw_signoff.sdc $$file || exit 1; done
-	patch -s -o $(VIEW_DIR)/prw_views.sdc $(VIEW_DIR)/prw_signoff.sdc eco/prw_views.sdc.patch
+	for file in $(VIEW_PATCHES); do \
+	  patch -s -o - $(VIEW_DIR)/prw_signoff.sdc $$file > $(VIEW_DIR)/patched.sdc || exit 1; \
+	  mv $(VIEW_DIR)/patched.sdc $(VIEW_DIR)/prw_signoff.sdc; \
+	done
+	patch -s -o - $(VIEW_DIR)/prw_signoff.sdc eco/prw_views.sdc.patch > $(VIEW_DIR)/prw_views.sdc
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_DIR)/prw.gds
 	for corner in SS TT FF; do cp $(VIEW_SPEF_DIR)/$$corner.spef $(VIEW_DIR)/prw_$$corner.spef || exit 1; done
 	$(VIEW_TOOL) openroad -no_init -exit -threads 1 eco/view_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1
@@ -297,6 +302,8 @@ views:
 	    > $(VIEW_DIR)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
 	$(MAKE) --no-print-directory readback VIEW_DIR=$(VIEW_DIR)
+	python3 eco/view_ports.py $(VIEW_DIR)/prw_SS.lib $(VIEW_DIR)/prw_TT.lib $(VIEW_DIR)/prw_FF.lib \
+	  > $(VIEW_DIR)/port_timing.txt
 
 # The target fails on the first view that its tool can't read.
 PYTHON_EXE ?= python3

@@ -155,8 +155,10 @@ report_figures slew
 
 # repair_timing switches the estimate to the global router on a routed block, where repair_design then
 # fails as above, so the placement estimate is set again after it. The 2 ps margin is for the new nets,
-# which are timed on the placement estimate until they are routed.
-repair_timing -hold -hold_margin 2 -verbose
+# which are timed on the placement estimate until they are routed. Hold is the escape that B0 exists
+# for, so it is repaired even where the path's setup already fails: on routed database 06, with setup
+# at -185.6 ps, the repair otherwise stopped at -22.5 ps.
+repair_timing -hold -hold_margin 2 -allow_setup_violations -verbose
 report_figures hold
 est::set_parasitics_src placement
 

@@ -103,6 +103,12 @@ repair had held it to 99 ps::
    u_sorter.cut_next[249]$_DFF_P_/D               -197.9 ps slack
    place67263/A (BUFx3_ASAP7_75t_L)   slew 344.8 ps, wire 113.4 ps
 
+The clock-wire splits took the pins over 80 ps at SS from 22 to 4
+(`make check-clock-slew` on the run's extraction). Three of the four
+are the inputs of the new buffers themselves, where the driver is a
+weak cell of a macro clock chain (worst 159.0 ps), so a split there
+needs a stronger driver as well.
+
 The worst hold path runs from a staging skid register (clock at 253.5
 ps at FF) into a staging write-data register's scan input (368.7 ps),
 the same 115 ps of skew between the wrapper strip and the logic that
