@@ -125,6 +125,12 @@ power-units:
 power-sources:
 	ODB_FILE=$(RESULTS)/2_floorplan.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
+# The worst static drop per tile of each rail, from the sign-off run's voltage files.
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv
+	python3 scripts/drop_map.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv --ground
+
 .PHONY: scan-sim
 scan-sim:
 	scripts/scan_shift_sim.py $(PLACED_ODB) --work $(WORK_HOME)/scan_sim

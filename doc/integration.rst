@@ -266,6 +266,77 @@ uses it. It fails on the first view that can't be read.
      - `prw_func.sdc`, `prw_shift.sdc`
      - OpenSTA `read_sdc`
 
+Port timing of the views
+------------------------
+
+The timing models count every figure from the edge at the clock port,
+so they include the tile's clock insertion delay. From the A0 models of
+routed database 06 (`make handoff-a0`, summarized by
+`eco/view_ports.py` into `port_timing.txt`), with the largest setup at
+SS, the largest hold at FF and the range of clock to output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Clock to output, SS max (ps)
+     - Clock to output, FF min (ps)
+   * - command
+     - 106.7
+     - 233.0
+     - 1026.4
+     - 468.5
+   * - commit
+     - 43.4
+     - 241.1
+     - 1046.7
+     - 545.2
+   * - packet buffer
+     - -50.4
+     - 255.4
+     - 961.4
+     - 373.5
+   * - rewritten head
+     - 34.8
+     - 235.6
+     - 1039.2
+     - 338.8
+   * - register ring (`ring_clk`)
+     - 251.4
+     - 20.4
+     - 502.3
+     - 117.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - `core_clk`
+     - 316.9 to 581.0
+     - 203.0 to 373.9
+   * - `ring_clk`
+     - 70.6 to 83.8
+     - 45.2 to 51.6
+
+- The port budgets count from the mean register clock arrival (458 ps
+  at SS on database 06), so the NP's tree should deliver `core_clk` to
+  the tile's port that much earlier than to the neighbours' registers.
+- The large hold figures at the inputs are that insertion delay. Once
+  the NP's tree has absorbed it, an input must still stay stable for
+  the hold figure less the insertion.
+- Database 06 misses setup at SS by 154.4 ps inside the tile, and the
+  latest clock to output (the rewritten head at 1039.2 ps) does not fit
+  the 450 ps budget of that interface. The figures are those of the
+  delivered A0 layout, not of a closed one, and every arc through a
+  macro rests on its typical-only view.
+
+Reading the views
+-----------------
+
 - Each timing model is written in an OpenROAD session of its own, with
   one corner loaded and from an SDC without a driving cell on the clock
   ports. With several corners loaded the fast model takes the slow

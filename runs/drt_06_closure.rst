@@ -238,6 +238,38 @@ in series, with 400 ps between the first and the last::
 The tree's repair worked on placement wires, where such a chain looked
 short, and no repair ran on the routed wires.
 
+The worst hold path at FF runs from a skid register on a clock-gate
+clone (clock at 265.4 ps) through six hold buffers into a staging
+write-data register at the pin edge (clock at 377.2 ps)::
+
+   u_stage.g_skid[0].data_q[93]$_DFF_P_/CLK                    0.2654
+   hold83349 ... hold81126 (six BUFx2)                         0.3569
+   u_stage.g_bank[1].g_half[0].u_staging.write_data[180]/D     0.3573
+   capture clock, uncertainty, CRPR and library hold           0.3837
+   slack (VIOLATED)                                           -0.0263
+
+The static drop from the sign-off run's voltage files, worst per tile
+(`make drop-map`), north at the top::
+
+   VDD, mV  y 179.3  10.2  11.4  12.0   6.7  10.1  15.9  13.9  11.2
+            y 134.5   9.7  13.7  14.5  11.4   9.7  12.8  11.2  10.2
+            y  89.6   6.9  15.6  12.8  11.5  12.5  12.1  11.8   8.2
+            y  44.8  10.0  12.2  12.9   9.6  11.8  13.6  12.8  11.0
+            y   0.0   8.4   8.9  10.7   6.5  10.7  11.8  12.1   9.5
+   VSS, mV  y 179.3   9.1   8.8  10.5   5.9   9.1  14.1  12.1   9.2
+            y 134.5   9.7  12.3  12.2  11.4   9.0  11.5  10.7   9.5
+            y  89.6   7.4  13.4  11.8  11.3  11.6  11.1  10.5   5.2
+            y  44.8   9.9  12.1  12.7   9.1  11.6  13.5  11.9   9.9
+            y   0.0  10.1  10.7  13.9   7.0  12.6  12.9  13.4  10.6
+
+The clock insertion at SS, from the sign-off run's port-skew lines and
+`make check-clock-tree`::
+
+   port_skew/func/SS/core_clk: 0.090576 ns (at most 0.05),
+     u_stage.g_bank[1].g_half[0].u_staging.write_data[176]/CLK at 0.5482, mean 0.4576
+   core_clk flops: 18347 pins, insertion 404.8 to 548.2 ps, skew 143.4 ps
+   core_clk macros: 24 pins, insertion 332.5 to 389.1 ps, skew 56.5 ps
+
 Not run or not checked
 ----------------------
 

@@ -143,6 +143,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
 | `make early` | `signoff run --early` on a placed database |
 | `make power-sources` | prints the feed points of `signoff/prw.toml` from the bump map |
+| `make drop-map` | the worst static drop per tile of each rail, from the sign-off run |
 | `make power-units` | power by group and by unit from the sign-off run |
 | `make unit-cells` | cells by unit, from a synthesis that keeps the hierarchy |
 | `make rtl-read` | the output FIFO alone through sign-off's `rtl` check |
