@@ -259,11 +259,15 @@ $(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(B0_SDC) eco/b0_eco.tcl
 	  > $(B0_LOGS)/eco.log 2>&1 || { tail -20 $(B0_LOGS)/eco.log; exit 1; }
 
 # The router took 26 GB for detailed route 05, and a run that runs out of memory loses everything.
-$(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/5_1_grt.odb eco/b0_route.tcl
+$(B0_RESULTS)/5_2_route.odb: $(B0_RESULTS)/5_1_grt.odb eco/b0_route.tcl
 	awk -v need=$(B0_MIN_FREE_GB) '/MemAvailable/ { if ($$2 < need * 1048576) { \
 	  printf "eco: %d GB available, detailed routing needs %d\n", $$2 / 1048576, need; exit 1 } }' /proc/meminfo
 	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(NUM_CORES) eco/b0_route.tcl \
 	  > $(B0_LOGS)/route.log 2>&1 || { tail -20 $(B0_LOGS)/route.log; exit 1; }
+
+$(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/5_2_route.odb eco/b0_final.tcl
+	$(B0_INPUTS) openroad -no_init -exit -threads $(NUM_CORES) eco/b0_final.tcl \
+	  > $(B0_LOGS)/final.log 2>&1 || { tail -20 $(B0_LOGS)/final.log; exit 1; }
 
 $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.odb
 	$(B0_ORFS) do-gds > $(B0_LOGS)/gds.log 2>&1 || { tail -20 $(B0_LOGS)/gds.log; exit 1; }

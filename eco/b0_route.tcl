@@ -93,25 +93,4 @@ if {[repair_antennas]} {
 }
 check_antennas -report_file $reports/drt_antennas.log
 
-# FILL AND SUPPLIES
-filler_placement [list {*}[lmap vt {L R SL} {
-  list FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
-    DECAPx4_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx10_ASAP7_75t_$vt
-}]]
-check_placement
-global_connect
-
-# OUTPUTS
-write_db $results/6_final.odb
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $results/6_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $results/6_final.v
-file copy -force $sdc_file $results/6_final.sdc
+write_db $results/5_2_route.odb
