@@ -235,7 +235,8 @@ pins, macro placement, clock tree and flip-flops, so B0 replaces A0
 without a change to the NP netlist or floorplan. B0 differs from A0
 only by the buffers, delay cells and resized cells that its ECO adds
 for 10 ps of hold uncertainty and a 100 ps transition limit on data
-nets, and by their wires.
+nets, and by the wires of every data net, which the ECO routes again.
+The clock nets keep A0's wires.
 
 `make handoff` writes the views of A0 and B0 into `build/handoff/A0`
 and `build/handoff/B0`, and then reads each one back with the tool that
@@ -333,6 +334,13 @@ SS, the largest hold at FF and the range of clock to output:
   the 450 ps budget of that interface. The figures are those of the
   delivered A0 layout, not of a closed one, and every arc through a
   macro rests on its typical-only view.
+
+B0's models (`make handoff-b0`) give the same clock insertion within
+3 ps. Its ports are slower at SS, since B0 adds buffers and routes its
+data nets again: the latest clock to output of the rewritten head is
+1067.8 ps, the largest setup at the packet-buffer inputs 62.1 ps and at
+`out_ready` 117.5 ps. Its largest hold at FF is lower than A0's at
+every interface (packet buffer 238.0 ps, command 231.7 ps).
 
 Reading the views
 -----------------
