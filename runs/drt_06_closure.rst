@@ -273,9 +273,10 @@ The clock insertion at SS, from the sign-off run's port-skew lines and
 Not run or not checked
 ----------------------
 
-- The routed ECO (`make route-eco`) and the B0 ECO did not run on this
-  database, so there is no B0 database, and no hand-off views were
-  built from it.
+- The routed ECO (`make route-eco`) and the B0 ECO did not run in this
+  run. Both ran on this database later (`drt_07_route_eco.rst`,
+  `eco_02_b0_on_database_06.rst`), and the hand-off views of A0 were
+  built from it then.
 - The eleven routing markers were not repaired.
 - The strip of the wrapper registers was not widened, although global
   route found its overflow there.

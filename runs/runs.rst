@@ -441,3 +441,12 @@ its record gives at FF. TNS is in ns.
      - 69 markers after pass 16
      - not measured
      - drt_07_route_eco.rst
+   * - eco 02
+     - B0 ECO on database 06 (repair, data nets routed again, fill and GDS); whole sign-off run of prw_b0
+     - -326.8 (sign-off, SS)
+     - -214.9 (sign-off, SS)
+     - -8.9 (sign-off, FF, B0 uncertainty)
+     - 530 tracks at the ECO's global route
+     - 22 markers after pass 16; 6 sign-off DRC markers
+     - not measured
+     - eco_02_b0_on_database_06.rst

@@ -16,3 +16,22 @@ prw,setup_slack_ns,-0.154367
 prw,synth_cells,122042
 prw,timed_endpoints,85780
 prw,wire_length_um,2.14878e+06
+prw_b0,bench_first_word_cycles,16
+prw_b0,bench_first_word_cycles_behind_commands,18
+prw_b0,bench_first_word_cycles_past_byte_127,19
+prw_b0,bench_mpps,206.5
+prw_b0,cell_area_um2,21236.3
+prw_b0,core_area_um2,77807.4
+prw_b0,die_area_um2,80304.9
+prw_b0,eco_cells,10635
+prw_b0,eco_moved_margin,-528.47
+prw_b0,excepted_endpoints,632
+prw_b0,exceptions,10
+prw_b0,hold_slack_ns,-0.009815
+prw_b0,max_delays_ns,15
+prw_b0,period_ns,1
+prw_b0,power_mw,248.005
+prw_b0,setup_slack_ns,-0.326766
+prw_b0,synth_cells,151047
+prw_b0,timed_endpoints,85780
+prw_b0,wire_length_um,2.18828e+06

@@ -13,30 +13,42 @@ transition limit.
 
 ![routed design, detailed route 06](doc/route.png)
 
-The design is **not signed off**, and release 1.0 is not made. A0's
-RTL, testbench, constraints, scan chains, power grid and the whole flow
-to GDS are in place, the function targets are met and the outline is
-frozen. Routed database 06 (`runs/drt_06_closure.rst`) is A0's latest.
-Its whole `signoff run` passes the bench, coverage, mutants,
-equivalence, the gate-level bench, crossings, structure, grid, macros,
-placement, power and the static drop (2.28% on VDD and 2.01% on VSS,
-against 3%). It misses setup at SS by 154.4 ps, hold at FF by 26.3 ps,
-data slew at 2,307 pins and port-register skew by 40.6 ps, and eleven
-routing markers at one spot in front of a payload macro leave three
-shorts for LVS and sixteen DRC markers. The routed timing ECO and the
-B0 ECO are written but have not run on this database, so B0 has no
-routed database yet. The run's verdict is SIGNOFF FAIL: routing, drc and
-lvs fail at that spot, and ir failed only on its pending row, which its
-pass left stale and which is now removed. `signoff/pending` lists every
-open item with its figure and cause.
+The design is **not signed off**. Release 1.0 is made from the best
+routed database, with its misses listed. A0 is routed database 06
+(`runs/drt_06_closure.rst`), built by the flow of commit 48e090f, whose
+steps to GDS `make final` still runs unchanged, with the RTL of commit
+61583e4. B0 is the B0 ECO on it by the scripts of commit 55dcfd1
+(`runs/eco_02_b0_on_database_06.rst`). A `make signoff` from a clean
+checkout has not been run on this release, so its figures come from the
+runs named here. The GDS, netlist, abstract, timing models, SPEF and SDC
+of both revisions are built by `make handoff` and read back. The
+function targets are met, the outline is frozen, and the static drop
+passes (2.28% on VDD and 2.01% on VSS, against 3%).
+
+A0's whole `signoff run` (SIGNOFF FAIL) misses setup at SS by 154.4 ps,
+hold at FF by 26.3 ps, data slew at 2,307 pins and port-register skew
+by 40.6 ps, and eleven routing markers at one spot in front of a
+payload macro leave three shorts for LVS and sixteen DRC markers. The
+routed timing ECO, tried on it, met its margins on its estimate but
+ended worse once its nets were routed again (`runs/drt_07_route_eco.rst`),
+so it is not part of the flow.
+
+B0's whole `signoff run` (SIGNOFF FAIL) passes equivalence with A0's
+netlist, every frozen item, the bench, the gate-level bench, crossings,
+the grid and the drop. Its repair met hold on its estimate, but it took
+10,635 cells against the cap of 3,000, and routing its data nets again
+left setup at -326.8 ps, hold at -8.9 ps, 4,190 data pins over 100 ps
+and 23 routing markers. `signoff/pending` lists every open item with
+its figure and cause, and Listed misses below names each one.
 
 ## Targets and results
 
-Function figures come from the whole `signoff run` on routed database 06
-(commit 48e090f, RTL of commit 61583e4). Routed figures come from the
-same run and from the project's own checks on its extraction. B0 figures
-come from the B0 ECO on routed database 05 (`runs/eco_01_b0_on_database_05.rst`),
-whose detailed route was stopped; B0 has no routed database.
+A0 figures come from the whole `signoff run` on routed database 06
+(flow of commit 48e090f, RTL of commit 61583e4) and from the project's
+own checks on its extraction. B0 figures come from the whole `signoff
+run` of `signoff/prw_b0.toml` on the B0 ECO of that database
+(`runs/eco_02_b0_on_database_06.rst`) and from the same checks on B0's
+extraction.
 
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
@@ -44,38 +56,38 @@ whose detailed route was stopped; B0 has no routed database.
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | same RTL | met |
 | Latency right behind the commands | reported | 18 cycles | same RTL | outside the target |
 | Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
-| Testbench runs | all pass | 16 of 16 items | not run | met |
-| Line and branch coverage | 90% each | 99.85% and 99.53% | not run | met |
-| Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | not run | met |
-| Synthesized cells | 150,000 at most | 122,042 | not run | met |
-| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 135,547 and 10,120 taps (placement 17) | not run | planned size corrected |
-| Global placement | converged | overflow 0.099 at iteration 1,238 | not run | met |
-| Setup WNS at placement | -50 ps or better | +0.4 ps (TNS 0) | not run | met |
-| Setup WNS, routed, SS | 0 ps or better | -154.4 ps, 1,992 endpoints (TNS -49.6 ns) | -150.2 ps (repair session on database 05) | missed |
-| Hold WNS, routed, FF | 0 ps or better | -26.3 ps, 668 endpoints | +2.0 ps (repair session, B0 SDC) | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 343.6 ps at SS, 2,307 pins | 80 pins over 100 ps (repair session) | missed |
-| Clock slew at every tree pin | at most 80 ps | 146.2 ps at SS, 22 leaf-buffer inputs on one trunk net | not run | missed |
-| Register clock slew at TT | at most 60 ps | 38.4 ps | not run | met |
-| Port-register skew | at most 50 ps | 90.6 ps at SS, 443 of 5,710 port registers | not run | missed |
-| Flop skew | about 50 ps planned | 143.4 ps at SS, 100.1 ps at FF | not run | missed |
-| Macro clock lead at FF | 40 to 60 ps | 5 of 24 macros inside | not run | missed |
-| SLVT share | at most 28% | 5.55% of cells | not run | met |
-| Hold-buffer area | under 10% | 3.13% (8,777 cells) | not run | met |
-| Utilization | 56% | 56.5% placed, 59.5% routed | not run | met |
-| Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline | met |
-| Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | not run | met |
-| Global route overflow | none | 1,280 tracks after five rounds | not run | missed |
-| Detailed routing | no violation | 11 markers after 16 passes, at one spot | not run | missed |
-| DRC | no class beyond a stock block's | 16 markers of M4.AUX.3 and M4.S.1 at that spot | not run | missed |
-| LVS | no open or short | 3 shorts at that spot | not run | missed |
-| Static IR drop | at most 3% per rail | 2.28% on VDD and 2.01% on VSS | not run | met |
-| Power (sign-off workload, TT) | none set | 245.9 mW (173.9 mW in the cells and macro views, 72 mW added for the macros) | not run | measured |
-| B0 gap | about 2,000 cells | 12,978 cells predicted | 4,063 added or resized on database 05 | missed |
-| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 4,063 and 260 moved (database 05) | missed |
-| B0 equivalence and frozen items | proved, unchanged | | 603 of 603 outputs, 18,418 registers; no frozen change (database 05) | met |
+| Testbench runs | all pass | 16 of 16 items | 16 of 16 items | met |
+| Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL, passed | met |
+| Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | same RTL, passed | met |
+| Synthesized cells | 150,000 at most | 122,042 | same netlist | met |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 135,547 and 10,120 taps (placement 17) | 8,848 added by the ECO | planned size corrected |
+| Global placement | converged | overflow 0.099 at iteration 1,238 | frozen | met |
+| Setup WNS at placement | -50 ps or better | +0.4 ps (TNS 0) | frozen | met |
+| Setup WNS, routed, SS | 0 ps or better | -154.4 ps, 1,992 endpoints (TNS -49.6 ns) | -326.8 ps, 4,015 endpoints (TNS -214.9 ns) | missed |
+| Hold WNS, routed, FF | 0 ps or better (B0 with 10 ps uncertainty) | -26.3 ps, 668 endpoints | -8.9 ps, 31 endpoints (func); -9.8 ps, 32 endpoints (shift) | missed |
+| Data slew | at most 150 ps (B0 100 ps) | 343.6 ps at SS, 2,307 pins | 396.7 ps at SS, 4,190 pins over 100 ps | missed |
+| Clock slew at every tree pin | at most 80 ps | 146.2 ps at SS, 22 leaf-buffer inputs on one trunk net | 148.0 ps at SS, 23 pins (frozen tree) | missed |
+| Register clock slew at TT | at most 60 ps | 38.4 ps | 34.9 ps | met |
+| Port-register skew | at most 50 ps | 90.6 ps at SS, 443 of 5,710 port registers | 90.6 ps at SS, 443 of 5,710 port registers (frozen tree) | missed |
+| Flop skew | about 50 ps planned | 143.4 ps at SS, 100.1 ps at FF | 142.1 ps at SS, 100.2 ps at FF | missed |
+| Macro clock lead at FF | 40 to 60 ps | 5 of 24 macros inside | 4 of 24 macros inside | missed |
+| SLVT share | at most 28% | 5.55% of cells | 5.18% of cells | met |
+| Hold-buffer area | under 10% | 3.13% (8,777 cells) | 3.79% (10,397 cells) | met |
+| Utilization | 56% | 56.5% placed, 59.5% routed | not measured | met |
+| Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
+| Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
+| Global route overflow | none | 1,280 tracks after five rounds | 530 tracks at the ECO's route | missed |
+| Detailed routing | no violation | 11 markers after 16 passes, at one spot | 22 markers after 16 passes, at two spots | missed |
+| DRC | no class beyond a stock block's | 16 markers of M4.AUX.3 and M4.S.1 at that spot | 6 markers of M4.AUX.3 and M4.S.1 at the same spot | missed |
+| LVS | no open or short | 3 shorts at that spot | 6 shorts at the two spots | missed |
+| Static IR drop | at most 3% per rail | 2.28% on VDD and 2.01% on VSS | 2.34% on VDD and 2.10% on VSS (worst cell in the run's voltage files) | met |
+| Power (sign-off workload, TT) | none set | 245.9 mW (173.9 mW in the cells and macro views, 72 mW added for the macros) | 248.0 mW | measured |
+| B0 gap | about 2,000 cells | 12,978 cells predicted | 10,635 added or resized | missed |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,635, and 982 moved against 1,612 | missed (cells), met (moved) |
+| B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 18 min 15 s on commit caa787e on this machine,
-with 6 cores.
+CI (`make ci`) passed in 18 min 35 s on commit 55dcfd1 on this machine,
+with 6 cores, beside the last passes of B0's detailed route.
 
 Known weaknesses:
 
@@ -123,6 +135,37 @@ Known weaknesses:
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
   runs on the synthesized netlist with the kit's cell models.
+
+## Listed misses
+
+Each row of `signoff/pending`, with its figure:
+
+- `prw:slack`: setup -154.4 ps at SS (1,992 endpoints), hold -26.3 ps
+  at FF (668 endpoints), after three attempts (databases 05 and 06 and
+  the routed ECO of detailed route 07).
+- `prw:electrical`: 2,307 data pins over 150 ps at SS, worst 343.6 ps.
+- `prw:clocks`: port-register skew 90.6 ps at SS against 50 ps.
+- `prw:lvs`, `prw:drc`, `prw:routing`: 3 shorts, 16 DRC markers and 11
+  routing markers at x = 62 um, y = 82 to 84 um.
+- `prw:rtl` (a fault of the check): 10,455 of 18,996 registers read as
+  different from the RTL.
+- `placed_cells`: the planned size corrected to about 125,000
+  synthesized cells against the requirements' 50,000.
+- `clock_slew`: 146.2 ps at SS on 22 leaf-buffer inputs.
+- `clock_tree`: flop skew 143.4 ps at SS, 19 of 24 macros outside their
+  window at FF.
+- `b0_gap`: 12,978 cells predicted against about 2,000.
+- `macro_power`: the locked macro power is added to the views' own 2.8
+  mW per macro (245.9 mW in all).
+- `prw_b0:slack`: setup -326.8 ps at SS (4,015 endpoints), hold -8.9 ps
+  at FF in func and -9.8 ps in shift.
+- `prw_b0:electrical`: 4,190 data pins over 100 ps at SS, worst
+  396.7 ps.
+- `prw_b0:lvs`, `prw_b0:drc`: 6 shorts and 6 DRC markers.
+- `prw_b0:clocks`: port-register skew 90.6 ps at SS on the frozen tree.
+- `prw_b0:routing`: 23 router markers and 7 shorts at the two spots.
+- `prw_b0:goals:eco_cells`: 10,635 cells added or resized against 3,000.
+- `prw_b0:rtl` (a fault of the check): as on A0.
 
 ## Using it
 
