@@ -2,6 +2,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
 NUM_CORES = 6
+# Detailed routing has threads of its own, pinned so that a route repeats exactly. Routed database 06
+# was placed on 8 threads (make signoff NUM_CORES=8) and routed on 14.
+ROUTE_CORES = 14
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
 # RVT cells have the areas of LVT ones, and ABC took them for 73% of the first netlists, so only the clock
@@ -70,7 +73,7 @@ unit-cells:
 route: place
 	$(ORFS) $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 
 route-eco: $(RESULTS)/5_2_route_eco.odb
@@ -163,34 +166,57 @@ x-check:
 # SIGN-OFF
 # The whole run: the flow to GDS, sign-off in both modes at SS, TT and FF on its own extraction, and the
 # project's own checks, the clock and B0 ones on that extraction. Each step runs even when one fails.
+# Steps share the machine where memory allows: A0's sign-off run beside sign-off's extraction of A0 and
+# the ECO's repair; the B0 route beside A0's own checks; B0's sign-off run beside B0's extraction and
+# B0's own checks. The detailed route and a sign-off run's routing check (over 11 GB) never run together.
+# Each step writes its log and result to SIGNOFF_LOG, and the logs are printed at the end.
 SIGNOFF_OUT = build/signoff/full
+SIGNOFF_LOG = build/signoff/steps
 OWN_CHECKS = check-floorplan scan-sim check-vt check-hold-buffers check-clock-slew check-clock-tree b0-gap x-check
-B0_SIGNOFF = signoff run signoff/prw_b0.toml -j $(NUM_CORES) -D a0_results=$(A0_RESULTS) -D b0_results=$(B0_RESULTS)
+B0_CONFIG = signoff/prw_b0.toml -D a0_results=$(A0_RESULTS) -D b0_results=$(B0_RESULTS)
+B0_SIGNOFF = signoff run $(B0_CONFIG) -j $(NUM_CORES)
 B0_SIGNOFF_OUT = build/signoff/b0
+B0_EXTRACTION = build/signoff/b0_extraction
 B0_OWN_CHECKS = check-clock-slew check-clock-tree check-vt check-hold-buffers scan-sim
+A0_SIGNOFF_CORES = 4
+SIGNOFF_STEPS = a0-signoff a0-extraction b0-repair $(addprefix a0-,$(OWN_CHECKS)) b0-route b0-signoff \
+  b0-extraction $(addprefix b0-,$(B0_OWN_CHECKS))
+
+# $(call signoff_step,name,command): runs the command into its log and writes its result.
+signoff_step = start=$$(date +%s); \
+  if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  echo "$(1) $$result $$(($$(date +%s) - start))" | tee $(SIGNOFF_LOG)/$(1).result
 
 .PHONY: final signoff
 final: route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 signoff: final
+	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG) && date +%s > $(SIGNOFF_LOG)/start
+	@{ $(call signoff_step,a0-signoff,signoff run signoff/prw.toml -j $(A0_SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)); } & \
+	{ $(call signoff_step,a0-extraction,$(MAKE) --no-print-directory a0-extraction); \
+	  $(call signoff_step,b0-repair,$(MAKE) --no-print-directory b0-repair); } & \
+	wait
+	@{ for step in $(OWN_CHECKS); do \
+	    $(call signoff_step,a0-$$step,$(MAKE) --no-print-directory $$step PLACED_ODB=$(FINAL_ODB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics); \
+	  done; } & \
+	{ $(call signoff_step,b0-route,$(MAKE) --no-print-directory eco); \
+	  { $(call signoff_step,b0-signoff,$(B0_SIGNOFF) --record --out $(B0_SIGNOFF_OUT)); } & \
+	  { $(call signoff_step,b0-extraction,$(MAKE) --no-print-directory b0-extraction); \
+	    for step in $(B0_OWN_CHECKS); do \
+	      $(call signoff_step,b0-$$step,env SDC_FILE=$(abspath $(B0_SDC)) $(MAKE) --no-print-directory $$step \
+	        FINAL_ODB=$(B0_RESULTS)/6_final.odb PLACED_ODB=$(B0_RESULTS)/6_final.odb SPEF_DIR=$(B0_EXTRACTION)/parasitics); \
+	    done; } & \
+	  wait; } & \
+	wait
+	@for step in $(SIGNOFF_STEPS); do echo "==== $$step"; tail -40 $(SIGNOFF_LOG)/$$step.log; done
 	@passed=0; failed=0; \
-	if $(SIGNOFF) --record --out $(SIGNOFF_OUT); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: signoff run failed"; fi; \
-	for step in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step PLACED_ODB=$(FINAL_ODB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics; \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: step $$step failed"; fi; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if read name result seconds < $(SIGNOFF_LOG)/$$step.result; then :; else name=$$step; result=failed; seconds=0; fi; \
+	  echo "signoff: $$name $$result in $$seconds s"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	if $(MAKE) --no-print-directory eco; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: step eco failed"; fi; \
-	if $(B0_SIGNOFF) --record --out $(B0_SIGNOFF_OUT); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "signoff: B0 signoff run failed"; fi; \
-	for step in $(B0_OWN_CHECKS); do \
-	  if SDC_FILE=$(abspath $(B0_SDC)) $(MAKE) --no-print-directory $$step FINAL_ODB=$(B0_RESULTS)/6_final.odb \
-	      PLACED_ODB=$(B0_RESULTS)/6_final.odb SPEF_DIR=$(B0_SIGNOFF_OUT)/parasitics; \
-	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: B0 step $$step failed"; fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $$passed passed, $$failed failed in $$(($$(date +%s) - $$(cat $(SIGNOFF_LOG)/start))) s"; \
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
@@ -230,7 +256,10 @@ ci:
 # B0 is built from A0's routed database and sign-off extraction, into a flow variant of its own. The
 # SDC and every other changed file are patches on copies, so A0's sources stay as they are.
 A0_RESULTS ?= $(RESULTS)
-A0_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# The ECO reads sign-off's own extraction of A0, from a run of the parasitics check alone, so that it
+# can start while A0's whole sign-off run goes on.
+A0_EXTRACTION = build/signoff/a0_extraction
+A0_SPEF_DIR ?= $(A0_EXTRACTION)/parasitics
 B0_WORK ?= $(WORK_HOME)
 B0_RESULTS = $(B0_WORK)/results/asap7/prw/b0
 B0_REPORTS = $(B0_WORK)/reports/asap7/prw/b0
@@ -253,16 +282,38 @@ $(B0_SDC): constraints/prw.sdc eco/prw_b0.sdc.patch
 	mkdir -p $(B0_RESULTS)
 	patch -s -o - constraints/prw.sdc eco/prw_b0.sdc.patch > $@
 
-$(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(B0_SDC) eco/b0_eco.tcl
+# A run of the parasitics check on A0's final database, for the ECO.
+.PHONY: a0-extraction
+a0-extraction: $(A0_SPEF_DIR)/FF.spef
+
+$(A0_SPEF_DIR)/FF.spef: $(A0_RESULTS)/6_final.odb
+	signoff run signoff/prw.toml -j 3 --only parasitics --out $(A0_EXTRACTION)
+	for corner in SS TT FF; do test -s $(A0_SPEF_DIR)/$$corner.spef || exit 1; done
+
+.PHONY: b0-repair b0-extraction
+b0-repair: $(B0_RESULTS)/5_1_grt.odb
+
+# A run of the parasitics check on B0's final database, for B0's own checks.
+b0-extraction: $(B0_RESULTS)/6_final.gds
+	signoff run $(B0_CONFIG) -j 3 --only parasitics --out $(B0_EXTRACTION)
+	for corner in SS TT FF; do test -s $(B0_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
+
+$(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(A0_SPEF_DIR)/FF.spef $(B0_SDC) eco/b0_eco.tcl
 	mkdir -p $(B0_REPORTS) $(B0_LOGS)
 	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(NUM_CORES) eco/b0_eco.tcl \
 	  > $(B0_LOGS)/eco.log 2>&1 || { tail -20 $(B0_LOGS)/eco.log; exit 1; }
 
-# The router took 26 GB for detailed route 05, and a run that runs out of memory loses everything.
+# The router took 29 GB for B0's route on database 06, and a run that runs out of memory loses
+# everything. Under make signoff, A0's sign-off run goes on beside it, so the route waits up to
+# B0_MEMORY_WAIT minutes for the memory, and fails if it does not come.
+B0_MEMORY_WAIT ?= 90
 $(B0_RESULTS)/5_2_route.odb: $(B0_RESULTS)/5_1_grt.odb eco/b0_route.tcl
-	awk -v need=$(B0_MIN_FREE_GB) '/MemAvailable/ { if ($$2 < need * 1048576) { \
-	  printf "eco: %d GB available, detailed routing needs %d\n", $$2 / 1048576, need; exit 1 } }' /proc/meminfo
-	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(NUM_CORES) eco/b0_route.tcl \
+	@waited=0; while awk -v need=$(B0_MIN_FREE_GB) '/MemAvailable/ { exit !($$2 < need * 1048576) }' /proc/meminfo; do \
+	  if [ $$waited -ge $(B0_MEMORY_WAIT) ]; then \
+	    echo "eco: less than $(B0_MIN_FREE_GB) GB available after $$waited minutes, detailed routing not started"; exit 1; fi; \
+	  sleep 60; waited=$$((waited + 1)); done; \
+	echo "eco: $$(awk '/MemAvailable/ { printf "%d", $$2 / 1048576 }' /proc/meminfo) GB available after $$waited minutes of waiting"
+	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(ROUTE_CORES) eco/b0_route.tcl \
 	  > $(B0_LOGS)/route.log 2>&1 || { tail -20 $(B0_LOGS)/route.log; exit 1; }
 
 $(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/5_2_route.odb eco/b0_final.tcl

@@ -191,8 +191,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make unit-cells` | cells by unit, from a synthesis that keeps the hierarchy |
 | `make rtl-read` | the output FIFO alone through sign-off's `rtl` check |
 | `make route-image` | the routed picture of the final database |
-| `make signoff` | A0's flow to GDS, the whole `signoff run` with `--record` and the project's own checks, then the B0 ECO, B0's sign-off and its checks |
-| `make eco` | the B0 ECO on A0's routed database |
+| `make signoff NUM_CORES=8` | A0's flow to GDS (placement on 8 threads, detailed routing on `ROUTE_CORES`, 14), sign-off's extraction of A0, then side by side A0's whole `signoff run` with `--record` and the project's own checks, and the B0 ECO, B0's `signoff run` with `--record` and its checks; the steps' logs are in `build/signoff/steps` |
+| `make eco` | the B0 ECO on A0's routed database and sign-off's extraction of it (`make a0-extraction`) |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of A0 and B0 in `build/handoff`, each read back by the tool that uses it |
 | `make check-vt`, `check-hold-buffers`, `check-clock-slew`, `check-clock-tree`, `b0-gap`, `x-check` | the project's own checks on the final database (`x-check` on the synthesized netlist) |
 
