@@ -85,6 +85,16 @@ $(RESULTS)/5_2_route_eco_grt.odb: $(RESULTS)/5_2_route_drt.odb flow/route_eco.tc
 $(RESULTS)/5_2_route_eco.odb: $(RESULTS)/5_2_route_eco_grt.odb flow/route_eco_drt.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_2_route_eco_drt
 
+# ROUTER MARKERS AT POWER VIA STACKS
+# Cells are kept out of a box around the M5 power straps next to each of the router's markers, and
+# their nets are routed again around the wires that stay (flow/route_fix.tcl). Not part of make final
+# yet: its first run on database 06 was stopped in its first pass (runs/fix_01_router_markers.rst).
+.PHONY: route-fix
+route-fix: $(RESULTS)/5_2_route_fix.odb
+
+$(RESULTS)/5_2_route_fix.odb: $(RESULTS)/5_2_route_drt.odb flow/route_fix.tcl
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_fix.tcl RUN_LOG_NAME_STEM=5_2_route_fix
+
 # MODEL AND CASES
 .PHONY: cases model-test
 cases:
@@ -182,9 +192,11 @@ A0_SIGNOFF_CORES = 4
 SIGNOFF_STEPS = a0-signoff a0-extraction b0-repair $(addprefix a0-,$(OWN_CHECKS)) b0-route b0-signoff \
   b0-extraction $(addprefix b0-,$(B0_OWN_CHECKS))
 
-# $(call signoff_step,name,command): runs the command into its log and writes its result.
+# $(call signoff_step,name,command): runs the command into its log and writes its result. A sign-off
+# run also exits 0 when every miss is listed (SIGNOFF OPEN), so its step passes only on SIGNOFF PASS.
 signoff_step = start=$$(date +%s); \
   if $(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+  case "$(1)" in *-signoff) grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$(1).log || result=failed;; esac; \
   echo "$(1) $$result $$(($$(date +%s) - start))" | tee $(SIGNOFF_LOG)/$(1).result
 
 .PHONY: final signoff
