@@ -759,7 +759,14 @@ runs we made, before the placer settings of placement 15. We keep
 
 Routed database 06, placed and routed on this grid, reads 2.28% on VDD
 (15.9 mV at worst, 5.7 mV on average) and 2.01% on VSS in its whole
-sign-off run, at 245.9 mW.
+sign-off run, at 245.9 mW. Routed database 08, built by the same flow
+from a clean checkout, reads 2.90% on VDD (20.3 mV at worst) and 2.56%
+on VSS at 245.7 mW. Its worst tile, x = 89.6 to 134.4 um and y = 134.5
+to 179.3 um, rose from 14.5 to 20.3 mV, while the other tiles moved by
+3 mV at most (Detailed route 08 in the run records). In both databases
+the worst point is the same row end, at x = 99.1 to 99.5 um and y =
+151.5 um, where the rails stop at a macro's edge; which cells draw the
+extra current there was not traced.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~

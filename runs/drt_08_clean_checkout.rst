@@ -143,7 +143,9 @@ The rtl check, run again, reads 10,449 of 18,996 registers and 124 of
 (`rtl_01_register_pairing.rst`). The routing check counts seven
 markers: the router's six and one corner spacing on M3 at x = 96.9 um,
 y = 119.1 um. The drop rose from 14.5 to 20.3 mV in one tile (x = 89.6
-to 134.4 um, y = 134.5 to 179.3 um) and passes (`make drop-map`)::
+to 134.4 um, y = 134.5 to 179.3 um) and passes. Its worst point is the
+row end that was worst on database 06 too, at x = 99.5 um, y = 151.5
+um, where the rails stop at a macro's edge (`make drop-map`)::
 
    VDD, mV  y 179.3  10.3  12.2  12.9   6.8   9.4  17.6  14.9  11.2
             y 134.5   9.7  13.6  20.3  11.4  12.4  12.2  11.2  10.3
