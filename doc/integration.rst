@@ -272,7 +272,7 @@ Port timing of the views
 
 The timing models count every figure from the edge at the clock port,
 so they include the tile's clock insertion delay. From the A0 models of
-routed database 06 (`make handoff-a0`, summarized by
+routed database 08 (`make handoff-a0`, summarized by
 `eco/view_ports.py` into `port_timing.txt`), with the largest setup at
 SS, the largest hold at FF and the range of clock to output:
 
@@ -285,30 +285,30 @@ SS, the largest hold at FF and the range of clock to output:
      - Clock to output, SS max (ps)
      - Clock to output, FF min (ps)
    * - command
-     - 106.7
-     - 233.0
-     - 1026.4
-     - 468.5
+     - 68.5
+     - 251.9
+     - 1024.5
+     - 463.1
    * - commit
-     - 43.4
+     - 58.9
      - 241.1
-     - 1046.7
-     - 545.2
+     - 1064.1
+     - 547.7
    * - packet buffer
-     - -50.4
-     - 255.4
-     - 961.4
-     - 373.5
+     - 2.7
+     - 260.1
+     - 1036.3
+     - 371.8
    * - rewritten head
-     - 34.8
-     - 235.6
-     - 1039.2
-     - 338.8
+     - 71.2
+     - 194.3
+     - 1047.7
+     - 350.3
    * - register ring (`ring_clk`)
-     - 251.4
-     - 20.4
-     - 502.3
-     - 117.2
+     - 262.5
+     - 26.1
+     - 478.5
+     - 105.8
 
 .. list-table::
    :header-rows: 1
@@ -317,21 +317,23 @@ SS, the largest hold at FF and the range of clock to output:
      - Insertion at SS (ps)
      - Insertion at FF (ps)
    * - `core_clk`
-     - 316.9 to 581.0
-     - 203.0 to 373.9
+     - 318.7 to 556.6
+     - 198.2 to 367.6
    * - `ring_clk`
-     - 70.6 to 83.8
-     - 45.2 to 51.6
+     - 69.5 to 88.2
+     - 44.3 to 56.7
 
-- The port budgets count from the mean register clock arrival (458 ps
-  at SS on database 06), so the NP's tree should deliver `core_clk` to
+- The port budgets count from the mean register clock arrival (456 ps
+  at SS on database 08), so the NP's tree should deliver `core_clk` to
   the tile's port that much earlier than to the neighbours' registers.
 - The large hold figures at the inputs are that insertion delay. Once
   the NP's tree has absorbed it, an input must still stay stable for
   the hold figure less the insertion.
-- Database 06 misses setup at SS by 154.4 ps inside the tile, and the
-  latest clock to output (the rewritten head at 1039.2 ps) does not fit
-  the 450 ps budget of that interface. The figures are those of the
+- Database 08 misses setup at SS by 152.6 ps inside the tile, and the
+  latest clocks to output (`commit_ready` at 1064.1 ps and the rewritten
+  head at 1047.7 ps, about 608 and 592 ps after the mean register clock
+  arrival) exceed the 570 and 520 ps that PRW plan (Timing budgets)
+  gives those ports inside the tile. The figures are those of the
   delivered A0 layout, not of a closed one, and every arc through a
   macro rests on its typical-only view.
 

@@ -450,3 +450,21 @@ its record gives at FF. TNS is in ns.
      - 22 markers after pass 16; 6 sign-off DRC markers
      - not measured
      - eco_02_b0_on_database_06.rst
+   * - fix 01
+     - route fix on database 06 (cells out of a box at the power strap pair, their nets routed again); stopped at 80% of the router's first pass
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 414 violations counted when stopped
+     - not measured
+     - fix_01_router_markers.rst
+   * - drt 08
+     - make signoff from a clean checkout: the flow to GDS (same flow as drt 06); whole sign-off run
+     - -152.6 (sign-off, SS)
+     - -114.5 (sign-off, SS)
+     - -26.6 (sign-off, FF)
+     - 869 tracks at global route
+     - 6 markers after pass 16; 7 in sign-off's routing check; 8 sign-off DRC markers
+     - 20,333
+     - drt_08_clean_checkout.rst
