@@ -337,12 +337,13 @@ SS, the largest hold at FF and the range of clock to output:
   delivered A0 layout, not of a closed one, and every arc through a
   macro rests on its typical-only view.
 
-B0's models (`make handoff-b0`) give the same clock insertion within
-3 ps. Its ports are slower at SS, since B0 adds buffers and routes its
-data nets again: the latest clock to output of the rewritten head is
-1067.8 ps, the largest setup at the packet-buffer inputs 62.1 ps and at
-`out_ready` 117.5 ps. Its largest hold at FF is lower than A0's at
-every interface (packet buffer 238.0 ps, command 231.7 ps).
+B0's models (`make handoff-b0`, on ECO 03) give the same clock
+insertion within 5 ps. Its ports are slower at SS, since B0 adds buffers
+and routes its data nets again: the latest clock to output of the
+rewritten head is 1060.3 ps, the largest setup at the packet-buffer
+inputs 115.9 ps and at `out_ready` 151.8 ps. Its largest hold at FF is
+lower than A0's at every interface but the register ring, where it is
+the same (packet buffer 232.7 ps, command 231.0 ps).
 
 Reading the views
 -----------------

@@ -104,6 +104,9 @@ scan input of another entry's register, its neighbour on the chain::
    * - hold WNS at FF
      - -26.3 ps, 668 endpoints
      - -26.6 ps, 554 endpoints
+   * - hold WNS at SS
+     - -4.3 ps
+     - -27.9 ps, 20 endpoints
    * - data pins over 150 ps at SS
      - 2,307, worst 343.6 ps
      - 1,878, worst 340.1 ps

@@ -24,8 +24,8 @@ function targets are met, the outline is frozen, and the static drop
 passes (2.90% on VDD and 2.56% on VSS, against 3%).
 
 A0's whole `signoff run` (SIGNOFF OPEN: every miss is listed, none is
-signed off) misses setup at SS by 152.6 ps, hold at FF by 26.6 ps, data
-slew at 1,878 pins and port-register skew by 21.6 ps, and six routing
+signed off) misses setup at SS by 152.6 ps, hold by 27.9 ps at SS (20
+endpoints) and 26.6 ps at FF (554 endpoints), data slew at 1,878 pins and port-register skew by 21.6 ps, and six routing
 markers at one spot beside a payload macro, under a power strap pair,
 leave three shorts for LVS and eight DRC markers. Routed database 06,
 built by the same flow before, had nearly the same worst slacks (-154.4
@@ -69,7 +69,7 @@ the project's own checks on its extraction
 | Global placement | converged | finished at iteration 1,432 | frozen | met |
 | Setup WNS at placement | -50 ps or better | -7.8 ps, 87 endpoints (TNS -0.2 ns) | frozen | met |
 | Setup WNS, routed, SS | 0 ps or better | -152.6 ps, 3,191 endpoints (TNS -114.5 ns) | -326.8 ps, 4,015 endpoints (TNS -214.9 ns) | missed |
-| Hold WNS, routed, FF | 0 ps or better (B0 with 10 ps uncertainty) | -26.6 ps, 554 endpoints | -8.9 ps, 31 endpoints (func); -9.8 ps, 32 endpoints (shift) | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -26.6 ps at FF, 554 endpoints; -27.9 ps at SS, 20 endpoints | -8.9 ps, 31 endpoints (func); -9.8 ps, 32 endpoints (shift) | missed |
 | Data slew | at most 150 ps (B0 100 ps) | 340.1 ps at SS, 1,878 pins | 396.7 ps at SS, 4,190 pins over 100 ps | missed |
 | Clock slew at every tree pin | at most 80 ps | 114.5 ps at SS, 18 pins, leaf-buffer inputs on one trunk net | 148.0 ps at SS, 23 pins (frozen tree) | missed |
 | Register clock slew at TT | at most 60 ps | 32.7 ps | 34.9 ps | met |
@@ -155,7 +155,7 @@ Known weaknesses:
 Each row of `signoff/pending`, with its figure:
 
 - `prw:slack`: setup -152.6 ps at SS (3,191 endpoints), hold -26.6 ps
-  at FF (554 endpoints), after three attempts (databases 05 and 06, the
+  at FF (554 endpoints) and -27.9 ps at SS (20 endpoints), after three attempts (databases 05 and 06, the
   latter rebuilt as database 08, and the routed ECO of detailed route
   07).
 - `prw:electrical`: 1,878 data pins over 150 ps at SS, worst 340.1 ps.
