@@ -54,7 +54,7 @@ mesh and the kit's rules.
      - B0 cannot close macro input hold or the slew of long flip-flop nets within 3,000 cells. One macro with 0 to 5 ps of A0 hold slack costs 264 cells, and a net from a frozen flip-flop over about 12 um fails 100 ps.
      - high
      - A0 closes macro input hold with 10 ps of uncertainty at FF in both modes and sizes flip-flop-to-macro nets for 100 ps at SS. Each routed A0 run gives the B0 gap report.
-     - B0 gap report (`make b0-gap`) on each routed A0 database, and the B0 sign-off counts of cells added or resized and instances moved (on routed database 06 it predicts 12,978 cells, mostly hold at flip-flops and slow data nets, since no repair ran after the tree, and the B0 ECO on that database took 10,635 cells, so R7 is not met; the routed A0 ECO that would apply both margins ended worse than it began and is not in the flow)
+     - B0 gap report (`make b0-gap`) on each routed A0 database, and the B0 sign-off counts of cells added or resized and instances moved (on routed database 08, the clean-checkout build of release 1.0, it predicts 12,692 cells, mostly hold at flip-flops and slow data nets, since no repair runs after the tree, and the B0 ECO on that database took 10,160 cells, so R7 is not met; database 06 gave 12,978 and 10,635; the routed A0 ECO that would apply both margins ended worse than it began and is not in the flow)
    * - R8
      - With a plain synchronous reset `cmd_ready` stays high for an edge after the reset has started, so the cluster counts a command that the intake then drops.
      - medium

@@ -21,11 +21,24 @@ The steps of `make signoff`, from `build/signoff/steps`, on 15 cores
    detailed route (14 threads, 28.8 GB)       46.5 min
    fill, final report, GDS                    10 min
    a0-extraction    passed    489 s
-   a0-signoff       (OPEN)   3725 s
+   a0-signoff       passed   3725 s   (SIGNOFF OPEN)
    b0-repair        passed    521 s
+   b0-route         passed   3340 s   (route, fill and GDS)
+   b0-signoff       passed   3411 s   (SIGNOFF OPEN)
+   b0-extraction    passed    793 s
+   signoff: 14 passed, 5 failed in 10476 s
 
-A0's sign-off run and the B0 repair ran side by side, then the B0
-route beside A0's own checks.
+The whole command took 4 h 49 min. A0's sign-off run and the B0 repair
+ran side by side, then the B0 route beside A0's own checks, then B0's
+sign-off run beside B0's extraction and own checks. The five failed
+steps are the clock-slew, clock-tree and B0-gap checks on A0 and the
+clock-slew and clock-tree checks on B0. The two sign-off runs counted as
+passed because `signoff run` exits 0 when every miss is listed; since
+commit 7df1dc5 a sign-off step of `make signoff` passes only on SIGNOFF
+PASS, so the same run would now count seven failed steps. The hand-off
+views were built afterwards in the same checkout (`make handoff-a0`,
+and `make handoff-b0` on the B0 extraction's SPEF), and every view was
+read back.
 
 Repeatability
 -------------

@@ -50,3 +50,88 @@ pair beside payload macro 2 where A0 keeps its own::
 
 ECO 02 on database 06 left 22, sixteen of them in front of staging
 bank 0 half 1; that spot is clean here.
+
+Sign-off
+--------
+
+The whole `signoff run` of `signoff/prw_b0.toml` (`--record`, 8 jobs,
+57 minutes, beside B0's own checks and its views) ends::
+
+   SIGNOFF OPEN prw_b0 (not signed off): 21 passed; open: rtl, routing, drc, lvs, slack,
+     clocks, electrical, goals
+
+It passes equivalence with A0's final netlist, the five frozen items
+(clock tree, logic, pins, pin order and outline), the bench and the
+gate-level bench, crossings, placement, macros, the grid, the power
+(247.7 mW) and the drop (2.89%). `rtl` fails on the check's own fault,
+as on A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (database 08)
+     - B0 repair (estimate)
+     - B0 (sign-off)
+   * - setup WNS at SS, func
+     - -152.6 ps
+     - -306.4 ps
+     - -307.1 ps, 4,359 endpoints, TNS -297.4 ns
+   * - setup WNS at TT, func
+     - met
+     -
+     - -44.3 ps, 1 endpoint (`pb_rsp_valid` into a staging write-data register)
+   * - hold WNS at FF, func (B0 with 10 ps uncertainty)
+     - -26.6 ps (5 ps)
+     - +2.0 ps
+     - -3.0 ps, 19 endpoints
+   * - hold WNS, shift
+     -
+     -
+     - -14.4 ps at FF, 21 endpoints (`ring_rst_n` into its synchronizer)
+   * - data pins over the limit at SS
+     - 1,878 over 150 ps
+     - 75 over 100 ps
+     - 3,747 over 100 ps, worst 513.5 ps
+   * - routing markers, shorts
+     - 7, 3
+     -
+     - 4, 2 (LVS)
+   * - DRC markers
+     - 8
+     -
+     - 8
+   * - port-register skew at SS
+     - 71.6 ps
+     -
+     - 76.4 ps
+   * - cells added or resized
+     -
+     -
+     - 10,160 (limit 3,000)
+
+The worst setup path runs from lane 0's lane-end register into an
+output FIFO write-data register (`g_lane[0].u_rotator.lane_end[6]` to
+`u_out_fifo.g_quarter[0].u_fifo_ram.write_data[39]`), and the worst
+slew is at the inputs of the output FIFO's write-data registers of
+quarter 2 (513.5 ps at `write_data[56]`).
+
+The project's own checks on B0's extraction (a run of the parasitics
+check alone, `make b0-extraction`): SLVT 5.29% of cells and hold cells
+3.08% of the cell area pass, the scan shift simulation passes 16 of 16
+chains, and clock slew (123.0 ps at SS, 17 pins) and the clock tree
+(flop skew 130.7 ps at SS and 93.8 ps at FF, 22 of 24 macros outside
+their window) fail as on A0. `make handoff-b0` built every view from
+that extraction and read each one back.
+
+Diagnosis
+---------
+
+- B0 cannot meet its cap on this database either: A0 closes neither
+  the hold margin nor the slew margin that B0 needs (12,692 cells
+  predicted, 10,160 taken).
+- Hold nearly holds after the route, since the clock wires stayed; setup
+  and slew follow the data wires, which the route lays again among
+  8,563 new cells.
+- The route ended with four markers, all at A0's spot under the power
+  strap pair, against 22 at two spots in ECO 02.

@@ -468,3 +468,12 @@ its record gives at FF. TNS is in ns.
      - 6 markers after pass 16; 7 in sign-off's routing check; 8 sign-off DRC markers
      - 20,333
      - drt_08_clean_checkout.rst
+   * - eco 03
+     - B0 ECO on database 08 inside the clean-checkout make signoff (repair, data nets routed again, fill and GDS); whole sign-off run of prw_b0
+     - -307.1 (sign-off, SS)
+     - -297.4 (sign-off, SS)
+     - -3.0 (sign-off, FF, B0 uncertainty); -14.4 in shift
+     - 338 tracks at the ECO's global route
+     - 4 markers after pass 16; 8 sign-off DRC markers
+     - 21,114
+     - eco_03_b0_on_database_08.rst

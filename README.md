@@ -38,13 +38,15 @@ and a step that moves cells away from the power strap pair was stopped
 before its route ended (`runs/fix_01_router_markers.rst`); neither is
 part of the flow.
 
-B0's whole `signoff run` (SIGNOFF FAIL) passes equivalence with A0's
-netlist, every frozen item, the bench, the gate-level bench, crossings,
-the grid and the drop. Its repair met hold on its estimate, but it took
-10,635 cells against the cap of 3,000, and routing its data nets again
-left setup at -326.8 ps, hold at -8.9 ps, 4,190 data pins over 100 ps
-and 23 routing markers. `signoff/pending` lists every open item with
-its figure and cause, and Listed misses below names each one.
+B0's whole `signoff run` (SIGNOFF OPEN, not signed off) passes
+equivalence with A0's netlist, every frozen item, the bench, the
+gate-level bench, crossings, the grid and the drop. Its repair met hold
+on its estimate, but it took 10,160 cells against the cap of 3,000, and
+routing its data nets again left setup at -307.1 ps, hold at -3.0 ps
+(func) and -14.4 ps (shift), 3,747 data pins over 100 ps and four
+routing markers at A0's spot (`runs/eco_03_b0_on_database_08.rst`).
+`signoff/pending` lists every open item with its figure and cause, and
+Listed misses below names each one.
 
 ## Targets and results
 
@@ -65,30 +67,30 @@ the project's own checks on its extraction
 | Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL, passed | met |
 | Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | same RTL, passed | met |
 | Synthesized cells | 150,000 at most | 122,042 | same netlist | met |
-| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 149,914 with taps (routed database 08) | 8,848 added by the ECO | planned size corrected |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 149,914 with taps (routed database 08) | 8,563 added by the ECO | planned size corrected |
 | Global placement | converged | finished at iteration 1,432 | frozen | met |
 | Setup WNS at placement | -50 ps or better | -7.8 ps, 87 endpoints (TNS -0.2 ns) | frozen | met |
-| Setup WNS, routed, SS | 0 ps or better | -152.6 ps, 3,191 endpoints (TNS -114.5 ns) | -326.8 ps, 4,015 endpoints (TNS -214.9 ns) | missed |
-| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -26.6 ps at FF, 554 endpoints; -27.9 ps at SS, 20 endpoints | -8.9 ps, 31 endpoints (func); -9.8 ps, 32 endpoints (shift) | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 340.1 ps at SS, 1,878 pins | 396.7 ps at SS, 4,190 pins over 100 ps | missed |
-| Clock slew at every tree pin | at most 80 ps | 114.5 ps at SS, 18 pins, leaf-buffer inputs on one trunk net | 148.0 ps at SS, 23 pins (frozen tree) | missed |
-| Register clock slew at TT | at most 60 ps | 32.7 ps | 34.9 ps | met |
-| Port-register skew | at most 50 ps | 71.6 ps at SS, 102 of 5,710 port registers | 90.6 ps at SS, 443 of 5,710 port registers (frozen tree) | missed |
-| Flop skew | about 50 ps planned | 124.5 ps at SS, 92.7 ps at FF | 142.1 ps at SS, 100.2 ps at FF | missed |
-| Macro clock lead at FF | 40 to 60 ps | 1 of 24 macros inside | 4 of 24 macros inside | missed |
-| SLVT share | at most 28% | 5.65% of cells | 5.18% of cells | met |
-| Hold-buffer area | under 10% | 2.60% (7,260 cells) | 3.79% (10,397 cells) | met |
+| Setup WNS, routed, SS | 0 ps or better | -152.6 ps, 3,191 endpoints (TNS -114.5 ns) | -307.1 ps, 4,359 endpoints (TNS -297.4 ns); -44.3 ps at TT, 1 endpoint | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -26.6 ps at FF, 554 endpoints; -27.9 ps at SS, 20 endpoints | -3.0 ps at FF, 19 endpoints (func); -14.4 ps at FF, 21 endpoints (shift) | missed |
+| Data slew | at most 150 ps (B0 100 ps) | 340.1 ps at SS, 1,878 pins | 513.5 ps at SS, 3,747 pins over 100 ps | missed |
+| Clock slew at every tree pin | at most 80 ps | 114.5 ps at SS, 18 pins, leaf-buffer inputs on one trunk net | 123.0 ps at SS, 17 pins (frozen tree) | missed |
+| Register clock slew at TT | at most 60 ps | 32.7 ps | 33.3 ps | met |
+| Port-register skew | at most 50 ps | 71.6 ps at SS, 102 of 5,710 port registers | 76.4 ps at SS, 102 of 5,710 port registers (frozen tree) | missed |
+| Flop skew | about 50 ps planned | 124.5 ps at SS, 92.7 ps at FF | 130.7 ps at SS, 93.8 ps at FF | missed |
+| Macro clock lead at FF | 40 to 60 ps | 1 of 24 macros inside | 2 of 24 macros inside | missed |
+| SLVT share | at most 28% | 5.65% of cells | 5.29% of cells | met |
+| Hold-buffer area | under 10% | 2.60% (7,260 cells) | 3.08% (8,451 cells) | met |
 | Utilization | 56% | 59.4% routed (cells, taps and macros) | not measured | met |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
 | Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
-| Global route overflow | none | 869 tracks after five rounds | 530 tracks at the ECO's route | missed |
-| Detailed routing | no violation | 6 router markers after 16 passes, at one spot; 7 in the routing check | 22 markers after 16 passes, at two spots | missed |
-| DRC | no class beyond a stock block's | 8 markers of M4.AUX.3 and M4.S.1 at that spot | 6 markers of M4.AUX.3 and M4.S.1 at the same spot | missed |
-| LVS | no open or short | 3 shorts at that spot | 6 shorts at the two spots | missed |
-| Static IR drop | at most 3% per rail | 2.90% on VDD and 2.56% on VSS | 2.34% on VDD and 2.10% on VSS (worst cell in the run's voltage files) | met |
-| Power (sign-off workload, TT) | none set | 245.7 mW (173.7 mW in the cells and macro views, 72 mW added for the macros) | 248.0 mW | measured |
-| B0 gap | about 2,000 cells | 12,692 cells predicted | 10,635 added or resized | missed |
-| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,635, and 982 moved against 1,612 | missed (cells), met (moved) |
+| Global route overflow | none | 869 tracks after five rounds | 338 tracks at the ECO's route | missed |
+| Detailed routing | no violation | 6 router markers after 16 passes, at one spot; 7 in the routing check | 4 markers after 16 passes, at A0's spot | missed |
+| DRC | no class beyond a stock block's | 8 markers of M4.AUX.3 and M4.S.1 at that spot | 8 markers of M4.AUX.3 and M4.S.1 at the same spot | missed |
+| LVS | no open or short | 3 shorts at that spot | 2 shorts at the same spot | missed |
+| Static IR drop | at most 3% per rail | 2.90% on VDD and 2.56% on VSS | 2.89% on VDD and 2.53% on VSS (worst cell in the run's voltage files) | met |
+| Power (sign-off workload, TT) | none set | 245.7 mW (173.7 mW in the cells and macro views, 72 mW added for the macros) | 247.7 mW | measured |
+| B0 gap | about 2,000 cells | 12,692 cells predicted | 10,160 added or resized | missed |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,160, and 811 moved against 1,600 | missed (cells), met (moved) |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
 CI (`make ci`) passed in 18 min 35 s on commit 55dcfd1 on this machine,
@@ -172,14 +174,14 @@ Each row of `signoff/pending`, with its figure:
 - `b0_gap`: 12,692 cells predicted against about 2,000.
 - `macro_power`: the locked macro power is added to the views' own 2.8
   mW per macro (245.7 mW in all).
-- `prw_b0:slack`: setup -326.8 ps at SS (4,015 endpoints), hold -8.9 ps
-  at FF in func and -9.8 ps in shift.
-- `prw_b0:electrical`: 4,190 data pins over 100 ps at SS, worst
-  396.7 ps.
-- `prw_b0:lvs`, `prw_b0:drc`: 6 shorts and 6 DRC markers.
-- `prw_b0:clocks`: port-register skew 90.6 ps at SS on the frozen tree.
-- `prw_b0:routing`: 23 router markers and 7 shorts at the two spots.
-- `prw_b0:goals:eco_cells`: 10,635 cells added or resized against 3,000.
+- `prw_b0:slack`: setup -307.1 ps at SS (4,359 endpoints), hold -3.0 ps
+  at FF in func and -14.4 ps in shift.
+- `prw_b0:electrical`: 3,747 data pins over 100 ps at SS, worst
+  513.5 ps.
+- `prw_b0:lvs`, `prw_b0:drc`: 2 shorts and 8 DRC markers.
+- `prw_b0:clocks`: port-register skew 76.4 ps at SS on the frozen tree.
+- `prw_b0:routing`: 4 router markers, 3 of them shorts, at A0's spot.
+- `prw_b0:goals:eco_cells`: 10,160 cells added or resized against 3,000.
 - `prw_b0:rtl` (a fault of the check): as on A0.
 
 ## Using it
