@@ -93,8 +93,8 @@ the project's own checks on its extraction
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,160, and 811 moved against 1,600 | missed (cells), met (moved) |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 18 min 35 s on commit 55dcfd1 on this machine,
-with 6 cores, beside the last passes of B0's detailed route.
+CI (`make ci`) passed in 16 min 40 s on commit 1f80f7b on this machine,
+with 6 cores, beside a run of the route fix step on 8 threads.
 
 Known weaknesses:
 
