@@ -198,6 +198,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
 | `make route` | the clock tree, the project's global route step and detailed routing |
 | `make route-eco` | the routed ECO: clock-wire splits and slew, setup and hold repair on the routed database with its extraction, then global and detailed routing (not part of `make final`, since on database 06 it ended worse, `runs/drt_07_route_eco.rst`) |
+| `make route-fix` | moves the cells out of a box at the M5 power straps next to each router marker and routes their nets again around the kept wires (not part of `make final`; `runs/fix_01_router_markers.rst`) |
 | `make final` | `make route`, fill, the final report and the GDS |
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
