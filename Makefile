@@ -87,8 +87,8 @@ $(RESULTS)/5_2_route_eco.odb: $(RESULTS)/5_2_route_eco_grt.odb flow/route_eco_dr
 
 # ROUTER MARKERS AT POWER VIA STACKS
 # Cells are kept out of a box around the M5 power straps next to each of the router's markers, and
-# their nets are routed again around the wires that stay (flow/route_fix.tcl). Not part of make final
-# yet: its first run on database 06 was stopped in its first pass (runs/fix_01_router_markers.rst).
+# their nets are routed again around the wires that stay (flow/route_fix.tcl). Not part of make final:
+# on database 08 it turned 6 markers into 184 among the moved cells (runs/fix_01_router_markers.rst).
 .PHONY: route-fix
 route-fix: $(RESULTS)/5_2_route_fix.odb
 

@@ -4,8 +4,9 @@ Fix 01: the router's markers at a power via stack, on database 06
 Routed database 06 (`drt_06_closure.rst`) kept eleven router markers
 through sixteen passes, all on M4 and M3 between x = 61.8 and 62.1 um
 and y = 81.5 and 84.0 um. They left three shorts for LVS and sixteen DRC
-markers. This run tried a scripted repair of that spot on the routed
-database (`make route-fix`, `flow/route_fix.tcl`).
+markers. This record covers a scripted repair of that spot on the routed
+database (`make route-fix`, `flow/route_fix.tcl`), run on database 06
+and then on database 08.
 
 Cause
 -----
@@ -51,10 +52,9 @@ and 4.9 um across rows.
 Result
 ------
 
-The router stopped four minutes into its first pass (16 minutes into
-the step) with DRT-1231 on the
-scan-enable pin of a planner register, far from the box, whose net had
-not been touched. Its message goes to the log and not to the Tcl error,
+On database 06 the router stopped four minutes into its first pass (16
+minutes into the step) with DRT-1231 on the scan-enable pin of a
+planner register, far from the box, whose net had not been touched. Its message goes to the log and not to the Tcl error,
 so the step now reads the pins that the log names, removes their nets'
 wires, and runs the router again. The second run passed that point and
 was at 80% of its first pass with 414 violations counted when it was
@@ -62,5 +62,31 @@ stopped, 37 minutes after the step began, because the clean-checkout
 run's detailed route started and the two routers (26.5 GB for this one
 on 6 threads) do not fit the machine's 47 GB together.
 
-The step is therefore not part of `make final`, and what it leaves is
-not known from this run.
+Run on database 08
+------------------
+
+The step ran to its end on routed database 08, after the clean-checkout
+run, on 8 threads beside a CI run (37 minutes, 29.5 GB peak, two router starts). Its
+box there spans the same strap pair::
+
+   route fix: 6 markers, 7 signal nets on them
+   route fix: box 61.55 80.923 62.362 85.104
+   route fix: 23 cells moved, at most 4.374 um
+   route fix: 62 nets to route again
+   [ERROR DRT-1231] Pin u_packer.g_ring\[3\].g_byte\[35\].byte_q\[4\]$_DFF_P_/SE does not have access point
+   route fix: DRT-1231, 1 more nets cleared
+   0th 552   1st 249   2nd 251   3rd 201   4th 192   5th to 16th 184
+   route fix: 184 markers left of 6
+
+The six markers at the strap pair became 184 around it: 107 shorts, 51
+end-of-line keep-outs and others, nearly all between signal nets on M2
+and M4 at x = 62 to 70 um, y = 76 to 91 um, where the moved registers
+and clock-load cells landed among wires that stayed; only 7 involve
+VDD or VSS. The router, allowed to lay only the 62 nets again, could
+not make room for them in that crowded strip, as in the routed ECO of
+detailed route 07.
+
+The step is therefore not part of `make final`. Moving cells on the
+routed database does not clear this spot; the next attempt is to keep
+the wrapper columns off the strap pairs before routing, in the placement
+script that holds wrapper registers at their pin edges.

@@ -451,12 +451,12 @@ its record gives at FF. TNS is in ns.
      - not measured
      - eco_02_b0_on_database_06.rst
    * - fix 01
-     - route fix on database 06 (cells out of a box at the power strap pair, their nets routed again); stopped at 80% of the router's first pass
+     - route fix on database 06 (cells out of a box at the power strap pair, their nets routed again), stopped at 80% of the router's first pass; then on database 08 to its end
      - not measured
      - not measured
      - not measured
      - not measured
-     - 414 violations counted when stopped
+     - database 08: 184 markers after pass 16 (6 before)
      - not measured
      - fix_01_router_markers.rst
    * - drt 08

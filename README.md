@@ -34,9 +34,9 @@ flow does not repeat exactly, since global placement's timing-driven
 pass differs between runs. The routed
 timing ECO, tried on database 06, met its margins on its estimate but
 ended worse once its nets were routed again (`runs/drt_07_route_eco.rst`),
-and a step that moves cells away from the power strap pair was stopped
-before its route ended (`runs/fix_01_router_markers.rst`); neither is
-part of the flow.
+and a step that moves cells away from the power strap pair turned six
+markers into 184 (`runs/fix_01_router_markers.rst`); neither is part of
+the flow.
 
 B0's whole `signoff run` (SIGNOFF OPEN, not signed off) passes
 equivalence with A0's netlist, every frozen item, the bench, the
@@ -145,8 +145,8 @@ Known weaknesses:
 - The router leaves markers under a core M5 power strap pair beside
   payload macro 2, where two columns of wrapper registers stand at the
   macro's pin edge (eleven on database 06, six on database 08). The
-  step that moves those cells out (`make route-fix`) has not yet run to
-  its end.
+  step that moves those cells out on the routed database (`make
+  route-fix`) left 184 markers among the moved cells on database 08.
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
@@ -198,7 +198,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
 | `make route` | the clock tree, the project's global route step and detailed routing |
 | `make route-eco` | the routed ECO: clock-wire splits and slew, setup and hold repair on the routed database with its extraction, then global and detailed routing (not part of `make final`, since on database 06 it ended worse, `runs/drt_07_route_eco.rst`) |
-| `make route-fix` | moves the cells out of a box at the M5 power straps next to each router marker and routes their nets again around the kept wires (not part of `make final`; `runs/fix_01_router_markers.rst`) |
+| `make route-fix` | moves the cells out of a box at the M5 power straps next to each router marker and routes their nets again around the kept wires (not part of `make final`, since it left 184 markers on database 08; `runs/fix_01_router_markers.rst`) |
 | `make final` | `make route`, fill, the final report and the GDS |
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
