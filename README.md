@@ -25,18 +25,18 @@ passes (2.90% on VDD and 2.56% on VSS, against 3%).
 
 A0's whole `signoff run` (SIGNOFF OPEN: every miss is listed, none is
 signed off) misses setup at SS by 152.6 ps, hold by 27.9 ps at SS (20
-endpoints) and 26.6 ps at FF (554 endpoints), data slew at 1,878 pins and port-register skew by 21.6 ps, and six routing
-markers at one spot beside a payload macro, under a power strap pair,
-leave three shorts for LVS and eight DRC markers. Routed database 06,
-built by the same flow before, had nearly the same worst slacks (-154.4
-and -26.3 ps, `runs/drt_06_closure.rst`) but not the same layout: the
-flow does not repeat exactly, since global placement's timing-driven
-pass differs between runs. The routed
-timing ECO, tried on database 06, met its margins on its estimate but
-ended worse once its nets were routed again (`runs/drt_07_route_eco.rst`),
-and a step that moves cells away from the power strap pair turned six
-markers into 184 (`runs/fix_01_router_markers.rst`); neither is part of
-the flow.
+endpoints) and 26.6 ps at FF (554 endpoints), data slew at 1,878 pins
+and port-register skew by 21.6 ps, and six routing markers at one spot
+beside a payload macro, under a power strap pair, leave three shorts for
+LVS and eight DRC markers. Routed database 06, built by the same flow
+before, had nearly the same worst slacks (-154.4 and -26.3 ps,
+`runs/drt_06_closure.rst`) but not the same layout: the flow does not
+repeat exactly, since global placement's timing-driven pass differs
+between runs. The routed timing ECO, tried on database 06, met its
+margins on its estimate but ended worse once its nets were routed again
+(`runs/drt_07_route_eco.rst`), and a step that moves cells away from the
+power strap pair turned six markers into 184
+(`runs/fix_01_router_markers.rst`); neither is part of the flow.
 
 B0's whole `signoff run` (SIGNOFF OPEN, not signed off) passes
 equivalence with A0's netlist, every frozen item, the bench, the
