@@ -101,6 +101,11 @@ export MAX_ROUTING_LAYER = M7
 # gcells after round 10 and 748 after round 20 in global route 07), so five are run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+# The project's step splits clock nets whose loads see more than this slew on the global route, and
+# repairs setup on this share of the failing endpoints there. The global route read 103 ps where the
+# routed database 08 read 114 ps on the same pins, so 65 ps leaves room under the 80 ps limit.
+export CLOCK_SLEW_SPLIT = 65
+export GRT_REPAIR_TNS = 20
 # On the same tree, these left 88,388 violations after the initial detailed route against 107,926.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 # Detailed route 01 took 16 to 43 minutes a pass at this size. The router stops after pass 16 and

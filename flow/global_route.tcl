@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+set block [ord::get_db_block]
 
 # GLOBAL ROUTE WITH OVERFLOW
 # The flow's own step runs an incremental route and an estimate after the main route, and with overflow
@@ -9,9 +10,85 @@ source $::env(FLOW_SCRIPTS)/fastroute.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# CLOCK WIRES
+# A trunk net of routed database 08 ran from a branch buffer west of the output FIFO column to leaf
+# buffers east of it, around the macros on M4, with 114 ps of slew at the leaf inputs. The global
+# route shows such detours, so each such net gets a buffer halfway to its late loads here.
+source $::env(FLOW_SCRIPTS)/clock_split.tcl
+global_route -start_incremental
+split_slow_clock_nets $::env(CLOCK_SLEW_SPLIT) "global route"
+
+# MACRO CLOCK TRIM
+# The chains in front of the macro clock pins were timed on the placement estimate, and on routed
+# database 08 the wrapper registers came 47 to 98 ps after their macros at FF, against a window of 40
+# to 60 ps. Each chain gains or loses BUFx8 stages here until the middle of its registers' spread is
+# 50 ps after the macro, with at least the stages that its length needs.
+source $::env(FLOW_SCRIPTS)/macro_clock_procs.tcl
+set macro_lead 50
+set pad_delay 12
+set pad_spacing 50
+for {set round 0} {$round < 2} {incr round} {
+  if {$round} {
+    global_route -start_incremental
+  }
+  set trimmed 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set clock_pin [$macro findITerm clk]
+    set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+    set buffer_input [$buffer findITerm A]
+    set pads {}
+    set iterm $buffer_input
+    while {1} {
+      set pad [[[$iterm getNet] getFirstOutput] getInst]
+      if {![string match [$buffer getName]_pad* [$pad getName]]} break
+      set pads [linsert $pads 0 $pad]
+      set iterm [$pad findITerm A]
+    }
+    lassign [$iterm getAvgXY] found tap_x tap_y
+    set tap [list [$iterm getNet] $tap_x $tap_y]
+    set macro_clock [early_arrival $clock_pin]
+    set leads [lmap pin [input_registers $macro] {expr {[early_arrival $pin] - $macro_clock}}]
+    set first [tcl::mathfunc::min {*}$leads]
+    set last [tcl::mathfunc::max {*}$leads]
+    set count [expr {[llength $pads] + round((($first + $last) / 2 - $macro_lead) / $pad_delay)}]
+    set count [expr {max($count, [minimum_pads $tap $buffer_input $pad_spacing])}]
+    puts [format "macro trim %d: %s registers %+.1f to %+.1f ps after the macro, %d stages to %d" \
+      $round [$macro getName] $first $last [llength $pads] $count]
+    if {$count != [llength $pads]} {
+      build_chain $buffer_input $tap $count $pads
+      incr trimmed
+    }
+  }
+  puts "macro trim $round: $trimmed chains changed"
+  detailed_placement
+  global_route -end_incremental -allow_congestion -verbose
+  estimate_parasitics -global_routing
+}
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The placement estimate missed the global route's setup by 90 ps on routed database 08 (-78 ps against
+# -168 ps), so slew, setup and hold are repaired again on the routes. Data nets go to 100 ps at SS and
+# hold to 10 ps beyond A0's own limits, the margins that the B0 ECO needs on its frozen flops and macros.
+# The repair runs outside an incremental route, as the flow's own step does, since inside one every
+# change is routed as it is made and the slew repair went twenty times slower.
+repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -38,7 +38,7 @@ proc strip_rows {x_low x_high y_low y_high} {
     if {[$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
     lappend rows [list [$box yMin] [$box yMax] [$row getOrient] [$box xMin] [$box xMax]]
   }
-  set taken {}
+  set taken $::strap_boxes
   foreach inst $::fixed_cells {
     set box [$inst getBBox]
     if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} continue
@@ -57,6 +57,23 @@ proc strip_rows {x_low x_high y_low y_high} {
     lappend result [list $y_min $y_max $used $orient]
   }
   return $result
+}
+
+# POWER STRAP KEEP-OUTS
+# Each core M5 strap drops a via stack to every rail that it crosses, with landings on M3 and M4. A
+# column of wrapper registers under a strap pair left their pins between those landings, and the router
+# kept six to eleven markers there through sixteen passes (detailed routes 06 and 08). No wrapper
+# register stands under an M5 strap or within one M3 track of it.
+set strap_margin [ord::microns_to_dbu 0.144]
+set ::strap_boxes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      lappend ::strap_boxes [list [expr {[$wire xMin] - $strap_margin}] [expr {[$wire xMax] + $strap_margin}] \
+        [$wire yMin] [$wire yMax]]
+    }
+  }
 }
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -159,4 +176,4 @@ foreach macro [$block getInsts] {
     incr placed
   }
 }
-puts "place wrappers: $placed registers fixed at their macro pin edges"
+puts "place wrappers: $placed registers fixed at their macro pin edges, clear of [llength $::strap_boxes] M5 straps"

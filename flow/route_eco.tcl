@@ -34,50 +34,8 @@ foreach inst [$block getInsts] {
 # Routed database 06 had 146 ps of slew at five leaf-buffer inputs 45 um from their trunk driver, on
 # M2 to M4. A buffer halfway along, driving only the late loads, splits each such wire before data
 # repair sees the new arrivals.
-set clock_slew_limit 75.0
-set split_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
-  if {$sta_net eq ""} continue
-  set driver ""
-  set late {}
-  set late_x 0.0
-  set late_y 0.0
-  foreach pin [get_pins -of_objects $sta_net] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-      continue
-    }
-    set slew 0.0
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set slew [expr {max($slew, [$vertex slew $edge max] * 1e12)}]
-      }
-    }
-    if {$slew > $clock_slew_limit} {
-      lassign [$iterm getAvgXY] found x y
-      lappend late $pin
-      set late_x [expr {$late_x + $x}]
-      set late_y [expr {$late_y + $y}]
-    }
-  }
-  if {![llength $late] || $driver eq ""} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set x [ord::dbu_to_microns [expr {round(($driver_x + $late_x / [llength $late]) / 2)}]]
-  set y [ord::dbu_to_microns [expr {round(($driver_y + $late_y / [llength $late]) / 2)}]]
-  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $sta_net -load_pins $late -location [list $x $y] \
-    -buffer_name clock_split -net_name clock_split]
-  foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getNet] setSigType CLOCK
-    }
-  }
-  puts "route eco: [$net getName] split for [llength $late] loads at ($x, $y)"
-  incr split_nets
-}
-puts "route eco: $split_nets clock nets split"
+source $::env(FLOW_SCRIPTS)/clock_split.tcl
+set split_nets [split_slow_clock_nets 75.0 "route eco"]
 if {$split_nets} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
