@@ -1,9 +1,16 @@
 # A buffer halfway along a clock net, driving only the loads whose slew is over the limit. Returns the
-# number of nets split.
+# number of nets split. The macro clock chains are left to the trim that rebuilds them.
 proc split_slow_clock_nets {limit prefix} {
   set split_nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    set chain 0
+    foreach iterm [$net getITerms] {
+      if {[string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+        set chain 1
+      }
+    }
+    if {$chain} continue
     set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]
     if {$sta_net eq ""} continue
     set driver ""

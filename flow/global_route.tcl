@@ -72,23 +72,7 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
 }
 
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-# The placement estimate missed the global route's setup by 90 ps on routed database 08 (-78 ps against
-# -168 ps), so slew, setup and hold are repaired again on the routes. Data nets go to 100 ps at SS and
-# hold to 10 ps beyond A0's own limits, the margins that the B0 ECO needs on its frozen flops and macros.
-# The repair runs outside an incremental route, as the flow's own step does, since inside one every
-# change is routed as it is made and the slew repair went twenty times slower.
-repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+# The repair runs in a step of its own (flow/grt_repair.tcl). In this session the estimator kept the
+# nets that the trim destroyed as invalid, and repair_design stopped on EST-0104.
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_clock.sdc
