@@ -489,7 +489,10 @@ The clock trees are planned as follows:
   of their own, and they are balanced early. At FF they arrive 40 to
   60 ps before the clock pins of their own wrapper registers, which
   covers the macro input hold by skew rather than delay cells (see Hold
-  and B0 margins).
+  and B0 margins). Each macro's chain of buffers is built after the
+  tree on the placement estimate and trimmed on the global route's
+  parasitics, stage by stage, until its wrapper registers straddle
+  50 ps.
 - A gate that drives more than 40 registers is split before the tree
   is built into ICGx4 clones of at most 20 registers, grouped by
   location. The tree builder balances each gated group below its gate,
@@ -502,6 +505,9 @@ The clock trees are planned as follows:
   does, so both limits are measured on the final layout. Sign-off's
   clocks check judges the 60 ps at register clock pins, and our own
   script the 80 ps at every pin of the tree, at each corner and mode.
+  A clock net that the global route shows over 65 ps, mostly one that
+  runs around a macro column, gets a buffer halfway to its slow loads
+  before detailed routing.
 
 Timing budgets
 --------------
@@ -1069,8 +1075,8 @@ each with its reason in the constraints:
   in A0. About 4,500 nets are held to it by placing the wrapper
   registers at the pin edge and by a stronger driver where needed.
 
-Both margins are written into the routed ECO (`make route-eco`), which
-repairs the routed database on its own extraction:
+Both margins are repaired on the global route's parasitics, after the
+tree and before detailed routing (`flow/grt_repair.tcl`):
 
 - Hold is repaired to 10 ps beyond A0's own limit at FF
   (`HOLD_SLACK_MARGIN`), which is B0's extra 5 ps with 5 ps to spare
@@ -1080,10 +1086,13 @@ repairs the routed database on its own extraction:
   99 ps at SS. A net that the B0 check finds over 100 ps would cost B0
   a buffer whatever drives it.
 
-On routed database 06 the ECO's repair met both margins on its
-estimate, but routing the changed nets again undid them (hold -42.8 ps
-at FF after it), so it is not part of `make final` and A0 is built
-without them (Detailed route 07 in the run records).
+The routed ECO (`make route-eco`) applies the same margins on the
+routed database's own extraction. On routed database 06 it met both on
+its estimate, but routing the changed nets again undid them (hold -42.8
+ps at FF after it), so it is not part of `make final` (Detailed route
+07 in the run records). Detailed routing after the global route's
+repair changes every wire too, so the margins shrink there, and the B0
+gap report measures what is left.
 
 Everything else in A0 is closed to A0's own figures. From the first
 routed A0 run on, the flow writes the B0 gap report, which reads the A0

@@ -72,7 +72,7 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
 }
 
-# The repair runs in a step of its own (flow/grt_repair.tcl). In this session the estimator kept the
-# nets that the trim destroyed as invalid, and repair_design stopped on EST-0104.
+# The repair runs in a step of its own (flow/grt_repair.tcl). After the trim's edits, repair_design
+# in this session stopped on EST-0104 (inconsistent parasitics state).
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_clock.sdc

@@ -477,3 +477,12 @@ its record gives at FF. TNS is in ns.
      - 4 markers after pass 16; 8 sign-off DRC markers
      - 21,114
      - eco_03_b0_on_database_08.rst
+   * - drt 09
+     - the flow to GDS from database 08's floorplan, with wrapper registers off the M5 straps, clock splits and macro trim at global route, and repair on the global route; sign-off's parasitics, slack, clocks and electrical checks only
+     - -82.9 (sign-off, SS)
+     - -43.4 (sign-off, SS)
+     - -2.2 (sign-off, FF); -25.6 in shift
+     - 874 tracks at global route
+     - 445 markers after pass 16; sign-off routing, DRC and LVS not run
+     - 21,082
+     - drt_09_global_route_repair.rst

@@ -1,0 +1,146 @@
+Detailed route 09: repair on the global route, wrapper registers off the power straps
+======================================================================================
+
+Database 09 is built from the floorplan of database 08 (same netlist and
+grid) by the flow of commit aa752c9, on 8 threads with detailed routing
+on 14. It takes four changes at once, each for a miss of database 08:
+
+- The wrapper registers are kept out from under the core M5 power
+  straps and one M3 track beside them (`flow/place_wrappers.tcl`), for
+  the router markers under the strap pair beside payload macro 2. This
+  is the second attempt at those markers; the first moved cells on the
+  routed database (`fix_01_router_markers.rst`).
+- The global route step splits every clock net whose loads see more
+  than 65 ps on its parasitics (`flow/clock_split.tcl`), for the 114 ps
+  leaf-buffer inputs of database 08.
+- The same step trims the macro clock chains in two rounds on its
+  parasitics, for the 23 macros outside their window.
+- A new step repairs slew to 100 ps, setup, and hold with a 10 ps
+  margin on the global route's parasitics (`flow/grt_repair.tcl`), for
+  the setup, slew and hold misses and the B0 gap.
+
+Placement
+---------
+
+The wrapper script placed the same 4,468 registers, now clear of 900
+strap segments::
+
+   place wrappers: 4468 registers fixed at their macro pin edges, clear of 900 M5 straps
+
+Global placement did not converge this time. After its second
+timing-driven pass (24,539 buffers against 19,013 on database 08) the
+wirelength jumped by 31% and 41% in two iterations, and the placer went
+back to its snapshot at 21.3% overflow::
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0999] Revert to iter: 1840 overflow: 0.213 HPWL: 1854710429
+
+Detailed placement then moved cells 0.5 um on average (0.3 um on
+database 08) and 72,812 um in all, and the repair at placement ended at
++0.02 ps (database 08: -7.8 ps). The divergence is the one that
+placement 15 had cured with coarser bins; the only input that changed is
+the position of the wrapper registers, which the placer holds fixed.
+
+Clock tree
+----------
+
+The tree step is unchanged. It cloned the gates into 771 clones (705 on
+database 08), and its repair ended at -51.1 ps on 1,147 endpoints (TNS
+-16.5 ns) with 7,144 hold buffers; database 08 ended at -59.1 ps on
+1,958 endpoints (TNS -54.1 ns) with 7,260.
+
+Global route
+------------
+
+The main route took 4.5 minutes and left 856 overflowing tracks, 581 of
+them on M6 over the macro columns (database 08: 869). On its parasitics
+setup was at -136.1 ps and hold at -12.3 ps (database 08: -168.0 ps and
+-26.7 ps).
+
+Four clock nets were split. A fifth split, on the first net of a macro
+clock chain, left the trim unable to find that chain's stages, and the
+run stopped in `make_instance` when the trim made a stage under a name
+that was still in use. The splits now leave the chain nets to the trim.
+`insert_buffer` itself stopped with a floating-point exception in the
+legalizer on this database, so a split buffer is made by hand and
+legalized with the trim's stages.
+
+The trim changed 15 chains in its first round and 7 in its second. The
+first repair after it, in the same session, stopped at once::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The trim destroys and remakes chain nets outside the estimator's
+incremental mode, and the estimator refuses to start a repair with
+nets left invalid by such edits; which nets it held was not traced. The
+repair is therefore a step of its own, which reads the trimmed database
+(`5_1_grt_clock.odb`) in a new session.
+
+Repair on the global route
+--------------------------
+
+The repair was first tried on database 08's global route, outside the
+flow. Inside an incremental route the slew repair slowed to about 250
+nets a minute, so it runs outside one, as the flow's own step does, and
+only the legalized result is routed incrementally. On database 08 it
+took 75 minutes (slew 29, setup 24, hold 22)::
+
+   database 08 global route      setup -168.0 ps   hold -26.7 ps   TNS -104.1 ns
+   after slew repair (5,915 buffers)  -171.3          -30.9           -170.3
+   after setup and hold repair        -78.8            +8.8            -49.2
+
+On database 09 the step read the trimmed database in a new session,
+where the trim and the splits had moved hold to -22.6 ps and TNS to
+-64.9 ns (setup stayed at -136.1 ps). It took 34 minutes::
+
+   [INFO RSZ-0034] Found 1867 slew violations.
+   [INFO RSZ-0038] Inserted 2746 buffers in 1605 nets.
+   [INFO RSZ-0094] Found 2797 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 559 out of 2797 (20.00%) violating endpoints...
+   [INFO RSZ-0051] Resized 1887 instances: 293 up, 1 up match, 0 down, 1593 VT
+   [INFO RSZ-0046] Found 1512 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1902 hold buffers.
+   worst slack max -69.50
+   worst slack min 4.64
+   tns max -41963.79
+
+A weakness of the split into two sessions showed in the incremental
+route at the end: the new session's router holds only the nets that the
+repair touched, not the routes read from the database, so it routed
+them on an empty grid (6.5% usage, no overflow) and their guides ignore
+the congestion of the rest. A full global route in the second session
+would avoid that.
+
+Detailed route 09
+-----------------
+
+Detailed routing ran 16 passes on 14 threads in 2 hours (29.7 GB
+peak), against 46.5 minutes for database 08, and ended with 445
+markers::
+
+   database 09:  0th 73878  1st 22863  2nd 21058  3rd 5838  4th 3742  5th 2948
+                 6th 2675   7th 2461   8th 2348   9th 1720  10th 1357  11th 1041
+                 12th 1001  13th 796   14th 649   15th 609  16th 445
+   database 08:  0th 48712  1st 9530   2nd 7531   3rd 621   ...  16th 6
+
+The spot under the M5 strap pair beside payload macro 2 is clean: no
+marker lies within x = 55 to 70 um, y = 55 to 110 um, where database 08
+kept six and database 06 eleven. But 439 of the 445 markers now lie in
+front of the staging column, at x = 218 to 222 um, y = 25 to 35 um
+(bank 1 half 1) and y = 140 to 150 um (bank 0 half 1), most of them
+end-of-line keep-outs and shorts on M2 to M4; 175 of those lie within
+0.7 um of a core M5 strap pair, the one at x = 218.4 um just west of
+the wrapper strip. Two changes of this run crowd that spot:
+
+- The staging strips hold three register columns where they held four,
+  since a strap pair crosses each strip, so the wrapper registers spread
+  over more rows, and their input nets cross the pair at x = 218.4 um.
+- The repair's new nets (2,746 slew buffers, 1,902 hold buffers and
+  the setup repair's cells) were routed on an empty grid (see above), so
+  their guides ignore the congestion of this front as of every other
+  spot. Which of them cross it was not counted.
+
+Which of the two weighs more was not separated. The next run routes
+the repaired design again in full in the repair's session, so that its
+guides see the congestion, and widens the wrapper strip by one column
+so that a strip crossed by a strap pair keeps four.
