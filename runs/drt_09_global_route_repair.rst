@@ -144,3 +144,109 @@ Which of the two weighs more was not separated. The next run routes
 the repaired design again in full in the repair's session, so that its
 guides see the congestion, and widens the wrapper strip by one column
 so that a strip crossed by a strap pair keeps four.
+
+Sign-off checks
+---------------
+
+With 445 markers the database is no sign-off candidate, so only
+sign-off's parasitics, slack, clocks and electrical checks were run
+(`signoff run signoff/prw.toml --only parasitics,slack,clocks,electrical`),
+and the project's own checks on that extraction. Routing, DRC, LVS,
+drop, power and the function checks were not run on it. The shorts
+among the 445 markers join nets in the extraction, so the figures near
+the staging column are approximate.
+
+Setup at SS improved by 70 ps and hold at FF by 24 ps over database 08.
+The worst setup path now runs from the sorter's cut-cover registers
+into the planner: five placement and wire buffers carry the signal
+across the channel (225 ps), and the capturing register sits behind a
+planner clock-gate clone, 71 ps earlier than the launching one::
+
+   u_sorter.cut_cover_slot[23]$_DFF_P_/CLK                   0.4679
+   place70893 .. place70891 (5 buffers)                      0.7500
+   _148418_ .. _148431_ (MAJx2 chain)                        0.9998
+   u_planner.entry_first_q[13]$_DFF_P_/D                     1.4349
+   u_planner.entry_first_q[13]$_DFF_P_/CLK (behind u_icg_clone29)  1.3966
+   slack (VIOLATED)                                         -0.0829
+
+Two misses are new. The shift-mode hold path from `core_rst_n` into
+the core reset synchronizer's first stage misses by 25.6 ps at SS, and
+the output path from the reset synchronizer to `pb_rsp_credit` misses
+setup by 49.6 ps. Both are reset paths, and the repair on the global
+route did not close them; why it left them was not traced.
+
+Port-register skew fell from 71.6 to 56.4 ps at SS (32 registers over,
+led by a staging skid register) and passes at TT and FF. The project's
+own checks on the same extraction::
+
+   check-clock-slew   failed   86.7 ps at SS on 2 pins (clkbuf_macro_2/A, clkbuf_macro_23_pad2/A); 78.5 ps at TT, 75.8 ps at FF
+   check-clock-tree   failed   flop skew 100.3 ps at SS, 70.6 ps at FF; 16 of 24 macros outside their window
+   check-vt           passed   SLVT 6.38% of cells
+   check-hold-buffers passed   9,046 cells, 3.13% of the cell area
+   b0-gap             failed   8,046 cells predicted (5,407 hold endpoints, 2,639 data nets)
+
+The two clock pins over 80 ps are inputs of macro clock-chain buffers,
+which the splits leave to the trim; the trim moves whole stages and
+does not look at their slew. Eight macros now sit inside their window
+at FF (one on database 08). Nine of the sixteen others (the four
+staging macros, four edit-list banks and FIFO quarter 3) spread their
+wrapper registers over 20 to 40 ps, more than the 20 ps window, which
+the trim cannot narrow. The other seven lie 0.1 to 16.8 ps outside, all
+on the late side: on the routed tree the registers come later after
+their macro than on the global route's estimate that the trim used.
+
+B0 repair on database 09
+------------------------
+
+The B0 ECO's repair (`make b0-repair` on this extraction) needed 3,082
+cells on its own estimate, against 10,160 on database 08::
+
+   B0 a0: hold WNS -7.2 ps, setup WNS -82.9 ps, 8151 slew violators
+   [INFO RSZ-0038] Inserted 2512 buffers in 2342 nets.
+   [INFO RSZ-0039] Resized 479 instances.
+   [INFO RSZ-0032] Inserted 91 hold buffers.
+   B0 final: hold WNS 2.1 ps, setup WNS -97.0 ps, 36 slew violators
+
+That is 82 cells over the cap before its route. Its route, sign-off and
+own checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Database 08
+     - Database 09
+   * - setup WNS at SS, func
+     - -152.6 ps, 3,191 endpoints, TNS -114.5 ns
+     - -82.9 ps, 1,969 endpoints, TNS -43.4 ns
+   * - hold WNS at FF, func
+     - -26.6 ps, 554 endpoints
+     - -2.2 ps, 8 endpoints
+   * - data pins over 150 ps at SS
+     - 1,878, worst 340.1 ps
+     - 54, worst 273.2 ps
+   * - clock-tree pins over 80 ps at SS
+     - 18, worst 114.5 ps
+     - 2, worst 86.7 ps
+   * - port-register skew at SS
+     - 71.6 ps
+     - 56.4 ps
+   * - flop skew at SS / FF
+     - 124.5 / 92.7 ps
+     - 100.3 / 70.6 ps
+   * - macros inside their window at FF
+     - 1 of 24
+     - 8 of 24
+   * - B0 gap
+     - 12,692 cells
+     - 8,046 cells
+   * - B0 repair before its route
+     - 10,160 cells
+     - 3,082 cells
+   * - router markers after pass 16
+     - 6
+     - 445
+
+Not run on database 09: sign-off's routing, DRC, LVS, drop, power,
+rtl and function checks, the scan simulation and the x-check, the B0
+route and B0 sign-off, and the hand-off views.

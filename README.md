@@ -48,6 +48,40 @@ routing markers at A0's spot (`runs/eco_03_b0_on_database_08.rst`).
 `signoff/pending` lists every open item with its figure and cause, and
 Listed misses below names each one.
 
+## Routed database 09
+
+Routed database 09 (`runs/drt_09_global_route_repair.rst`) was built
+after the release, from database 08's floorplan, by the flow of commit
+aa752c9. It repairs slew to 100 ps, setup, and hold with a 10 ps margin
+on the global route's parasitics, splits slow clock nets and trims the
+macro clock chains there, and keeps the wrapper registers off the M5
+power straps. Only sign-off's parasitics, slack, clocks and electrical
+checks were run on it (`signoff run --only`, so no sign-off), with the
+project's own checks on that extraction; its routing, DRC and LVS were
+not checked, since the router left 445 markers.
+
+| Figure | Database 08 (release 1.0) | Database 09 |
+|---|---|---|
+| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -82.9 ps, 1,969 endpoints, TNS -43.4 ns |
+| Output setup at SS | met | -49.6 ps at `pb_rsp_credit` (2 endpoints) |
+| Hold WNS at FF, func | -26.6 ps, 554 endpoints | -2.2 ps, 8 endpoints |
+| Hold WNS, shift | met at FF | -25.6 ps at SS, `core_rst_n` into the reset synchronizer |
+| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 54, worst 273.2 ps |
+| Clock slew at every tree pin | 114.5 ps at SS, 18 pins | 86.7 ps at SS, 2 pins (macro chain buffers); 78.5 ps at TT and 75.8 ps at FF |
+| Port-register skew | 71.6 ps at SS, 102 of 5,710 registers | 56.4 ps at SS, 32 of 5,710 registers; TT and FF within 50 ps |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 100.3 / 70.6 ps |
+| Macros inside their clock window at FF | 1 of 24 | 8 of 24 |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.38%, 3.13% |
+| B0 gap | 12,692 cells predicted | 8,046 cells predicted (5,407 hold endpoints, 2,639 data nets) |
+| B0 repair on its estimate, before its route | 10,160 cells | 3,082 cells (2,512 slew buffers, 479 resized, 91 hold buffers) |
+| Router markers after 16 passes | 6, under the M5 strap pair beside payload macro 2 | 445, in front of the staging column; none at the strap pair |
+
+The B0 ECO's repair on database 09 ran to its own estimate only
+(`make b0-repair`); its route and sign-off were not run. Database 09 is
+not the release: its markers leave it worse than database 08 for
+routing, DRC and LVS, and the next run routes the repaired nets with the
+congestion of the rest and keeps four register columns in each strip.
+
 ## Targets and results
 
 All figures come from the clean-checkout `make signoff` of commit
@@ -147,6 +181,19 @@ Known weaknesses:
   macro's pin edge (eleven on database 06, six on database 08). The
   step that moves those cells out on the routed database (`make
   route-fix`) left 184 markers among the moved cells on database 08.
+  Keeping the wrapper registers off the straps at placement cleared
+  that spot on database 09, but 439 markers appeared in front of the
+  staging column, where a strap pair now leaves three register columns
+  in each strip.
+- The repair on the global route runs in a session of its own, since
+  after the macro trim's edits `repair_design` stopped on EST-0104 in
+  the same session. The new session's router does not hold the routes
+  read from the database, so the repaired nets are routed on an empty
+  grid and their guides ignore congestion (database 09).
+- Global placement diverged again on database 09 after its second
+  timing-driven pass and went back to a snapshot at 21.3% overflow;
+  the only changed input was the fixed position of the wrapper
+  registers.
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
@@ -196,7 +243,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
-| `make route` | the clock tree, the project's global route step and detailed routing |
+| `make route` | the clock tree, the project's global route steps (the route with clock-net splits and the macro clock trim, then slew, setup and hold repair on its parasitics) and detailed routing |
 | `make route-eco` | the routed ECO: clock-wire splits and slew, setup and hold repair on the routed database with its extraction, then global and detailed routing (not part of `make final`, since on database 06 it ended worse, `runs/drt_07_route_eco.rst`) |
 | `make route-fix` | moves the cells out of a box at the M5 power straps next to each router marker and routes their nets again around the kept wires (not part of `make final`, since it left 184 markers on database 08; `runs/fix_01_router_markers.rst`) |
 | `make final` | `make route`, fill, the final report and the GDS |
