@@ -169,11 +169,12 @@ planner clock-gate clone, 71 ps earlier than the launching one::
    u_planner.entry_first_q[13]$_DFF_P_/CLK (behind u_icg_clone29)  1.3966
    slack (VIOLATED)                                         -0.0829
 
-Two misses are new. The shift-mode hold path from `core_rst_n` into
-the core reset synchronizer's first stage misses by 25.6 ps at SS, and
-the output path from the reset synchronizer to `pb_rsp_credit` misses
-setup by 49.6 ps. Both are reset paths, and the repair on the global
-route did not close them; why it left them was not traced.
+In shift, hold now misses at two endpoints only, `core_rst_n` into the
+core reset synchronizer's first stage, by 25.6 ps at SS (database 08:
+-27.9 ps on 21 scan inputs of staging registers). The output path from
+the reset synchronizer to `pb_rsp_credit` misses setup by 49.6 ps,
+which database 08 met. Both are reset paths that the repair on the
+global route did not close; why it left them was not traced.
 
 Port-register skew fell from 71.6 to 56.4 ps at SS (32 registers over,
 led by a staging skid register) and passes at TT and FF. The project's

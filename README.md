@@ -65,7 +65,7 @@ not checked, since the router left 445 markers.
 | Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -82.9 ps, 1,969 endpoints, TNS -43.4 ns |
 | Output setup at SS | met | -49.6 ps at `pb_rsp_credit` (2 endpoints) |
 | Hold WNS at FF, func | -26.6 ps, 554 endpoints | -2.2 ps, 8 endpoints |
-| Hold WNS, shift | met at FF | -25.6 ps at SS, `core_rst_n` into the reset synchronizer |
+| Hold WNS, shift | -27.9 ps at SS, 21 endpoints | -25.6 ps at SS, 2 endpoints (`core_rst_n` into the reset synchronizer) |
 | Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 54, worst 273.2 ps |
 | Clock slew at every tree pin | 114.5 ps at SS, 18 pins | 86.7 ps at SS, 2 pins (macro chain buffers); 78.5 ps at TT and 75.8 ps at FF |
 | Port-register skew | 71.6 ps at SS, 102 of 5,710 registers | 56.4 ps at SS, 32 of 5,710 registers; TT and FF within 50 ps |
