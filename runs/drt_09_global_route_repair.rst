@@ -39,7 +39,11 @@ Detailed placement then moved cells 0.5 um on average (0.3 um on
 database 08) and 72,812 um in all, and the repair at placement ended at
 +0.02 ps (database 08: -7.8 ps). The divergence is the one that
 placement 15 had cured with coarser bins; the only input that changed is
-the position of the wrapper registers, which the placer holds fixed.
+the position of the wrapper registers, which the placer holds fixed. CI on
+commit 98293e6 placed the same netlist on 6 threads and diverged at the
+same iteration to the same snapshot (HPWL 1854710429), so the divergence
+follows from the new register positions, not from chance, and it
+lengthened CI's placement to 17 minutes.
 
 Clock tree
 ----------

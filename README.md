@@ -127,8 +127,11 @@ the project's own checks on its extraction
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,160, and 811 moved against 1,600 | missed (cells), met (moved) |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 16 min 40 s on commit 1f80f7b on this machine,
-with 6 cores, beside a run of the route fix step on 8 threads.
+CI (`make ci`) passed in 26 min 30 s on commit 98293e6 on this machine,
+with 6 cores and nothing beside it, over the 20 minutes aimed at: its
+global placement took 16 min 50 s, since it diverges and falls back to
+a snapshot as on database 09 (19 min 55 s on commit 302b541 beside the
+flow of database 09).
 
 Known weaknesses:
 
@@ -190,10 +193,11 @@ Known weaknesses:
   the same session. The new session's router does not hold the routes
   read from the database, so the repaired nets are routed on an empty
   grid and their guides ignore congestion (database 09).
-- Global placement diverged again on database 09 after its second
-  timing-driven pass and went back to a snapshot at 21.3% overflow;
-  the only changed input was the fixed position of the wrapper
-  registers.
+- Global placement diverges again since the wrapper registers keep off
+  the M5 straps: after its second timing-driven pass it goes back to a
+  snapshot at 21.3% overflow, at the same iteration and wirelength on 8
+  threads (database 09) and on 6 (CI on commit 98293e6), and CI's
+  placement takes 17 minutes.
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
