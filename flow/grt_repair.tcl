@@ -17,10 +17,15 @@ report_tns
 repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+check_placement
+
+# FULL ROUTE AFTER REPAIR
+# This session's router holds no routes of the database that it read, so an incremental route laid the
+# repaired nets on an empty grid (6.5% usage on database 09), blind to the congestion in front of the
+# staging column. Every net is routed again instead.
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -4,7 +4,7 @@
 # toward the macro. Left to the placer, the staging write-data registers ended on the far side of the
 # macro column (475 ps of slew at wd_in in routed database 05). The pre-resize hook frees them again.
 set block [ord::get_db_block]
-set strip_width [ord::microns_to_dbu 6.0]
+set strip_columns 4
 set halo [ord::microns_to_dbu 2.0]   ;# rows stop this far from a macro (MACRO_ROWS_HALO_X)
 
 proc wrapper_drivers {iterm depth} {
@@ -78,6 +78,32 @@ foreach net_name {VDD VSS} {
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core_x [[$block getCoreArea] xMin]
+
+# Register columns that fit on the site grid between the straps of a strip.
+proc strip_columns {edge direction width column_width y_low y_high} {
+  upvar 1 core_x core_x site_width site_width
+  set x_low [expr {min($edge, $edge + $direction * $width)}]
+  set x_high [expr {max($edge, $edge + $direction * $width)}]
+  set cuts [list [list $x_low $x_low]]
+  foreach box $::strap_boxes {
+    lassign $box bx_min bx_max by_min by_max
+    if {$by_max <= $y_low || $by_min >= $y_high || $bx_max <= $x_low || $bx_min >= $x_high} continue
+    lappend cuts [list $bx_min $bx_max]
+  }
+  lappend cuts [list $x_high $x_high]
+  set columns 0
+  set free_low $x_low
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    set first [expr {$core_x + (($free_low - $core_x + $site_width - 1) / $site_width) * $site_width}]
+    if {$cut_low > $first} {
+      incr columns [expr {($cut_low - $first) / $column_width}]
+    }
+    set free_low [expr {max($free_low, $cut_high)}]
+  }
+  return $columns
+}
+
 set ::fixed_cells {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -88,6 +114,7 @@ foreach inst [$block getInsts] {
   }
 }
 set placed 0
+set strip_widths {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set prefix [string range [$macro getName] 0 end-[string length u_ram]]
@@ -101,9 +128,6 @@ foreach macro [$block getInsts] {
     set edge [expr {[$box xMin] - $halo}]
     set direction -1
   }
-  set x_low [expr {min($edge, $edge + $direction * $strip_width)}]
-  set x_high [expr {max($edge, $edge + $direction * $strip_width)}]
-
   # target height of each register: the pin that it drives
   set targets {}
   foreach iterm [$macro getITerms] {
@@ -121,6 +145,25 @@ foreach macro [$block getInsts] {
       dict set targets $inst $middle
     }
   }
+
+  # The strip holds four register columns clear of the straps. At a fixed 6 um, a strap pair that
+  # crossed a staging strip left three, and the registers spread over more rows in front of the
+  # staging column, where database 09 kept 439 router markers.
+  set column_width 0
+  foreach register [dict keys $targets] {
+    set column_width [expr {max($column_width, [[$register getMaster] getWidth])}]
+  }
+  set y_low [expr {[$box yMin] - 2 * $halo}]
+  set y_high [expr {[$box yMax] + 2 * $halo}]
+  set strip_width [expr {$strip_columns * $column_width}]
+  set strip_limit [expr {2 * $strip_columns * $column_width}]
+  while {[strip_columns $edge $direction $strip_width $column_width $y_low $y_high] < $strip_columns
+         && $strip_width < $strip_limit} {
+    incr strip_width $site_width
+  }
+  set x_low [expr {min($edge, $edge + $direction * $strip_width)}]
+  set x_high [expr {max($edge, $edge + $direction * $strip_width)}]
+  lappend strip_widths [ord::dbu_to_microns $strip_width]
 
   # nearest free slot to the pin edge, in the register's row or the rows next to it
   set rows [strip_rows $x_low $x_high [expr {[$box yMin] - 2 * $halo}] [expr {[$box yMax] + 2 * $halo}]]
@@ -177,3 +220,65 @@ foreach macro [$block getInsts] {
   }
 }
 puts "place wrappers: $placed registers fixed at their macro pin edges, clear of [llength $::strap_boxes] M5 straps"
+puts "place wrappers: strips [tcl::mathfunc::min {*}$strip_widths] to [tcl::mathfunc::max {*}$strip_widths] um wide"
+
+# RESET SYNCHRONIZERS
+# The core reset synchronizer's output gates the handshake outputs on three edges. Left to the placer
+# it sat near the south-west corner, over 400 um of wire from pb_rsp_credit, which then missed its
+# output budget by 50 ps on database 09. Its stages are fixed at the middle of the gated ports instead,
+# which also lengthens the raw reset's path into the first stage, 25 ps short of hold in shift there.
+set port_x {}
+set port_y {}
+foreach name {cmd_ready commit_ready pb_req_valid pb_rsp_credit out_valid} {
+  set port_box [[$block findBTerm $name] getBBox]
+  lappend port_x [$port_box xMin]
+  lappend port_y [$port_box yMin]
+}
+set target_x [expr {([tcl::mathfunc::min {*}$port_x] + [tcl::mathfunc::max {*}$port_x]) / 2}]
+set target_y [expr {([tcl::mathfunc::min {*}$port_y] + [tcl::mathfunc::max {*}$port_y]) / 2}]
+set stages {}
+foreach inst $registers {
+  if {[string match "u_core_reset_sync.*" [$inst getName]]} {
+    lappend stages $inst
+  }
+}
+if {[llength $stages] != 2} {
+  utl::error FLW 731 "place wrappers: found [llength $stages] core reset synchronizer stages, expected 2"
+}
+set width 0
+foreach inst $stages {
+  incr width [[$inst getMaster] getWidth]
+}
+set search [ord::microns_to_dbu 10.0]
+set best {}
+foreach row [strip_rows [expr {$target_x - $search}] [expr {$target_x + $search}] \
+               [expr {$target_y - $search}] [expr {$target_y + $search}]] {
+  lassign $row y_min y_max used orient
+  for {set step 0} {$step < $search / $site_width} {incr step} {
+    foreach side {1 -1} {
+      set x [expr {$core_x + (($target_x - $core_x) / $site_width + $side * $step) * $site_width}]
+      set clash 0
+      foreach interval $used {
+        lassign $interval used_low used_high
+        if {$x < $used_high && $x + $width > $used_low} {
+          set clash 1
+        }
+      }
+      set distance [expr {abs($y_min - $target_y) + abs($x - $target_x)}]
+      if {!$clash && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $x $y_min $orient]
+      }
+    }
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 732 "place wrappers: no free row for the core reset synchronizer"
+}
+lassign $best distance x y orient
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stages] {
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  incr x [[$inst getMaster] getWidth]
+}
+puts "place wrappers: core reset synchronizer at [ord::dbu_to_microns $target_x] [ord::dbu_to_microns $y] um"
