@@ -1,3 +1,14 @@
+# worst slew at a pin, in ps
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [$vertex slew $edge max] * 1e12)}]
+    }
+  }
+  return $slew
+}
+
 # A buffer halfway along a clock net, driving only the loads whose slew is over the limit. Returns the
 # number of nets split. The macro clock chains are left to the trim that rebuilds them.
 proc split_slow_clock_nets {limit prefix} {
@@ -23,13 +34,7 @@ proc split_slow_clock_nets {limit prefix} {
         set driver $iterm
         continue
       }
-      set slew 0.0
-      foreach vertex [$pin vertices] {
-        foreach edge {rise fall} {
-          set slew [expr {max($slew, [$vertex slew $edge max] * 1e12)}]
-        }
-      }
-      if {$slew > $limit} {
+      if {[pin_slew $pin] > $limit} {
         lassign [$iterm getAvgXY] found x y
         lappend late $pin
         set late_x [expr {$late_x + $x}]

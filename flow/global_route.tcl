@@ -72,6 +72,26 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -global_routing
 }
 
+# CHAIN STAGE SIZE
+# The trim spaces its stages for delay and takes no account of slew. On routed database 09 two stage
+# inputs kept 86.7 ps at SS. A stage whose loads see more than the split limit here is sized up, which
+# moves its macro's clock by a few ps where another stage would move it by 12.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_macro_*_pad* [$inst getName]]} continue
+  set slew 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [pin_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+    }
+  }
+  if {$slew > $::env(CLOCK_SLEW_SPLIT)} {
+    replace_cell [$inst getName] BUFx16f_ASAP7_75t_L
+    incr sized
+  }
+}
+puts "chain stage size: $sized stages sized up"
+
 # The repair runs in a step of its own (flow/grt_repair.tcl). After the trim's edits, repair_design
 # in this session stopped on EST-0104 (inconsistent parasitics state).
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_clock.odb
