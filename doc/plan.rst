@@ -367,10 +367,16 @@ Keep-outs:
 
 - A 2 um placement halo surrounds each macro. The banks of an edit-list
   stack stand 0.48 um apart.
-- The wrapper input registers are locked in a 6 um strip beyond the
-  halo on the pin edge, level with the pins they drive, before global
-  placement (see Hold and B0 margins for the net length). The floorplan
-  check fails on any that ends more than 10 um out.
+- The wrapper input registers are locked in a strip beyond the halo on
+  the pin edge, level with the pins they drive, before global
+  placement. The strip holds four register columns clear of the core
+  M5 strap pairs, so it is 6.2 to 8.7 um wide, where a fixed 6 um strip
+  kept three columns wherever a pair crossed it. The floorplan check
+  fails on any register that ends more than 11 um out, which keeps the
+  net to its pin under the 12 um of Hold and B0 margins.
+- The core reset synchronizer is fixed at the middle of the five
+  handshake outputs that its output gates, so that no gated output is
+  more than about 230 um of wire from it.
 - Signals route on M2 to M7. M8 and M9 carry only the power mesh.
 - The channels keep whitespace for the B0 ECO. Placement 17 filled the
   core to 56.5% with macros, cells and taps.

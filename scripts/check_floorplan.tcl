@@ -131,9 +131,9 @@ if {$intrusions == 0} {
 }
 
 # WRAPPER REGISTERS AT THE PIN EDGE
-# Every register of an SRAM wrapper lies beside its macro's pin edge, at most 10 um out and level with
-# the macro.
-set reach [expr {round(10.0 * $dbu)}]
+# Every register of an SRAM wrapper lies beside its macro's pin edge, at most 11 um out and level with
+# the macro, so that its net stays under the 12 um that a frozen flop can drive within 100 ps at SS.
+set reach [expr {round(11.0 * $dbu)}]
 set wrapper_registers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && [regexp {^(.*\.u_(payload|edit_list|staging|fifo_ram))\.} [$inst getName] -> prefix]} {
@@ -166,7 +166,7 @@ foreach inst $macros {
   }
 }
 if {$strays == 0} {
-  pass "$checked wrapper registers within 10 um of their macros' pin edges"
+  pass "$checked wrapper registers within 11 um of their macros' pin edges"
 } elseif {$strays > 5} {
   fail "[expr {$strays - 5}] more wrapper registers away from their pin edges"
 }
