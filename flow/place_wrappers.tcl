@@ -12,18 +12,18 @@ proc wrapper_drivers {iterm depth} {
   if {$net eq "NULL" || $depth > 2} {
     return {}
   }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return [list $inst]
+  }
   set drivers {}
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      lappend drivers $inst
-      continue
-    }
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend drivers {*}[wrapper_drivers $input [expr {$depth + 1}]]
-      }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend drivers {*}[wrapper_drivers $input [expr {$depth + 1}]]
     }
   }
   return $drivers
@@ -80,14 +80,14 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set core_x [[$block getCoreArea] xMin]
 
 # Register columns that fit on the site grid between the straps of a strip.
-proc strip_columns {edge direction width column_width y_low y_high} {
+proc strip_columns {edge direction width column_width straps} {
   upvar 1 core_x core_x site_width site_width
   set x_low [expr {min($edge, $edge + $direction * $width)}]
   set x_high [expr {max($edge, $edge + $direction * $width)}]
   set cuts [list [list $x_low $x_low]]
-  foreach box $::strap_boxes {
-    lassign $box bx_min bx_max by_min by_max
-    if {$by_max <= $y_low || $by_min >= $y_high || $bx_max <= $x_low || $bx_min >= $x_high} continue
+  foreach box $straps {
+    lassign $box bx_min bx_max
+    if {$bx_max <= $x_low || $bx_min >= $x_high} continue
     lappend cuts [list $bx_min $bx_max]
   }
   lappend cuts [list $x_high $x_high]
@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
     lappend ::fixed_cells $inst
   } elseif {[[$inst getMaster] isSequential]} {
-    lappend registers $inst
+    dict set registers [$inst getName] $inst
   }
 }
 set placed 0
@@ -140,8 +140,8 @@ foreach macro [$block getInsts] {
     }
   }
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach inst $registers {
-    if {[string first $prefix [$inst getName]] == 0 && ![dict exists $targets $inst]} {
+  dict for {name inst} $registers {
+    if {[string first $prefix $name] == 0 && ![dict exists $targets $inst]} {
       dict set targets $inst $middle
     }
   }
@@ -157,7 +157,14 @@ foreach macro [$block getInsts] {
   set y_high [expr {[$box yMax] + 2 * $halo}]
   set strip_width [expr {$strip_columns * $column_width}]
   set strip_limit [expr {2 * $strip_columns * $column_width}]
-  while {[strip_columns $edge $direction $strip_width $column_width $y_low $y_high] < $strip_columns
+  set straps {}
+  foreach strap $::strap_boxes {
+    lassign $strap bx_min bx_max by_min by_max
+    if {$by_max > $y_low && $by_min < $y_high && $bx_max > $edge - $strip_limit && $bx_min < $edge + $strip_limit} {
+      lappend straps $strap
+    }
+  }
+  while {[strip_columns $edge $direction $strip_width $column_width $straps] < $strip_columns
          && $strip_width < $strip_limit} {
     incr strip_width $site_width
   }
@@ -167,6 +174,7 @@ foreach macro [$block getInsts] {
 
   # nearest free slot to the pin edge, in the register's row or the rows next to it
   set rows [strip_rows $x_low $x_high [expr {[$box yMin] - 2 * $halo}] [expr {[$box yMax] + 2 * $halo}]]
+  set full_rows {}   ;# row index to the narrowest register that found no slot there
   set order {}
   dict for {register y} $targets {
     lappend order [list $register $y]
@@ -174,11 +182,17 @@ foreach macro [$block getInsts] {
   foreach entry [lsort -integer -index 1 $order] {
     lassign $entry register y
     set width [[$register getMaster] getWidth]
-    set best {}
+    set candidates {}
     for {set row_index 0} {$row_index < [llength $rows]} {incr row_index} {
+      lassign [lindex $rows $row_index] y_min y_max
+      lappend candidates [list [expr {abs(($y_min + $y_max) / 2 - $y)}] $row_index]
+    }
+    # rows nearest the target first, the lower of two at equal distance
+    set best {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance row_index
+      if {[dict exists $full_rows $row_index] && $width >= [dict get $full_rows $row_index]} continue
       lassign [lindex $rows $row_index] y_min y_max used
-      set distance [expr {abs(($y_min + $y_max) / 2 - $y)}]
-      if {$best ne "" && $distance >= [lindex $best 0]} continue
       # walk away from the edge one site at a time past every taken interval
       if {$direction > 0} {
         set x [expr {$core_x + (($x_low - $core_x + $site_width - 1) / $site_width) * $site_width}]
@@ -203,7 +217,9 @@ foreach macro [$block getInsts] {
       }
       if {$x >= $x_low && $x + $width <= $x_high} {
         set best [list $distance $row_index $x]
+        break
       }
+      dict set full_rows $row_index $width
     }
     if {$best eq ""} {
       utl::warn FLW 730 "place wrappers: no slot for [$register getName] within the strip"
@@ -237,8 +253,8 @@ foreach name {cmd_ready commit_ready pb_req_valid pb_rsp_credit out_valid} {
 set target_x [expr {([tcl::mathfunc::min {*}$port_x] + [tcl::mathfunc::max {*}$port_x]) / 2}]
 set target_y [expr {([tcl::mathfunc::min {*}$port_y] + [tcl::mathfunc::max {*}$port_y]) / 2}]
 set stages {}
-foreach inst $registers {
-  if {[string match "u_core_reset_sync.*" [$inst getName]]} {
+dict for {name inst} $registers {
+  if {[string match "u_core_reset_sync.*" $name]} {
     lappend stages $inst
   }
 }
