@@ -387,24 +387,6 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - drt_06_closure.rst
-   * - place 18b
-     - global placement and resize on database 10's floorplan, second timing pass at 35% overflow (it never ran)
-     - -86.4 (placement wires)
-     - -41.7
-     - not measured
-     - 9.9% at global placement, converged
-     - not run
-     - not measured
-     - place_18_timing_passes.rst
-   * - place 18d
-     - global placement and resize on database 10's floorplan, both timing passes virtual
-     - -1,400.1 (placement wires)
-     - -5,690.7
-     - not measured
-     - 10.0% at global placement, converged
-     - not run
-     - not measured
-     - place_18_timing_passes.rst
    * - cts 09
      - clock tree on placement 17, clone spans of 24 um, scan_en over four cycles
      - -26.3 (placement wires)
@@ -504,3 +486,21 @@ its record gives at FF. TNS is in ns.
      - 445 markers after pass 16; sign-off routing, DRC and LVS not run
      - 21,082
      - drt_09_global_route_repair.rst
+   * - place 18b
+     - global placement and resize on database 10's floorplan, second timing pass at 35% overflow (it never ran)
+     - -86.4 (placement wires)
+     - -41.7
+     - not measured
+     - 9.9% at global placement, converged
+     - not run
+     - not measured
+     - place_18_timing_passes.rst
+   * - place 18d
+     - global placement and resize on database 10's floorplan, both timing passes virtual
+     - -1,400.1 (placement wires)
+     - -5,690.7
+     - not measured
+     - 10.0% at global placement, converged
+     - not run
+     - not measured
+     - place_18_timing_passes.rst
