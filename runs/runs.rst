@@ -504,3 +504,21 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - place_18_timing_passes.rst
+   * - grt 10
+     - the flow from database 09's floorplan with strips of four register columns clear of the straps, the reset synchronizer at the middle of its gated ports, and a full global route after the repair; stopped after that route, not routed in detail
+     - -170.9 (global route, after repair)
+     - -59.1
+     - -18.0 (global route, after repair)
+     - 3,437 tracks at global route after repair (3,251 before)
+     - not run
+     - not measured
+     - grt_10_database_10.rst
+   * - grt 10p
+     - as grt 10 with the packet-buffer pins over C2 only, to the main global route
+     - -92.8 (tree repair, placement wires)
+     - -113.4
+     - not measured
+     - 4,400 tracks at global route
+     - not run
+     - not measured
+     - grt_10_database_10.rst

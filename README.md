@@ -82,6 +82,18 @@ not the release: its markers leave it worse than database 08 for
 routing, DRC and LVS, and the next run routes the repaired nets with the
 congestion of the rest and keeps four register columns in each strip.
 
+Database 10 (`runs/grt_10_database_10.rst`), meant as the third
+attempt at the markers, widened the wrapper strips to four register
+columns clear of the straps and routed every net again after the
+repair. It was stopped at global route and not routed in detail: the
+route overflowed by 3,437 tracks, almost all over the north half of
+the staging column, and setup read -170.9 ps on the routes after the
+repair, which had reached -78.5 ps on the old guides. On databases 09
+and 10 alike the placer put most of the packer ring and about a third
+of the lane registers east of the staging column, so the lane-to-packer
+nets cross it on M6, the only horizontal layer over a macro. Holding
+the packet-buffer pins over C2 made the overflow worse (4,400 tracks).
+
 ## Targets and results
 
 All figures come from the clean-checkout `make signoff` of commit
@@ -186,18 +198,25 @@ Known weaknesses:
   route-fix`) left 184 markers among the moved cells on database 08.
   Keeping the wrapper registers off the straps at placement cleared
   that spot on database 09, but 439 markers appeared in front of the
-  staging column, where a strap pair now leaves three register columns
-  in each strip.
+  staging column, where a strap pair left three register columns in
+  each strip. The strips hold four columns since database 10, which
+  was not routed, so that cause is not yet tested.
 - The repair on the global route runs in a session of its own, since
   after the macro trim's edits `repair_design` stopped on EST-0104 in
-  the same session. The new session's router does not hold the routes
-  read from the database, so the repaired nets are routed on an empty
-  grid and their guides ignore congestion (database 09).
-- Global placement diverges again since the wrapper registers keep off
-  the M5 straps: after its second timing-driven pass it goes back to a
-  snapshot at 21.3% overflow, at the same iteration and wirelength on 8
-  threads (database 09) and on 6 (CI on commit 98293e6), and CI's
-  placement takes 17 minutes.
+  the same session. It judges nets by the guides read from the
+  database and new nets by the placement estimate. Database 09 routed
+  the repaired nets on an empty grid; database 10 routed every net
+  again, and setup fell from -78.5 ps on the repair's estimate to
+  -170.9 ps on the new routes.
+- Global placement diverges after its second timing-driven pass and
+  goes back to a snapshot at about 21.5% overflow (databases 09 and
+  10), so the placement of the units around the staging column is left
+  to where the snapshot falls. Moving that pass to 35% overflow or
+  keeping both passes virtual converged but left the repair at
+  placement at -86.4 ps and -1,400.1 ps (`runs/place_18_timing_passes.rst`).
+- The placer fills C1, C2 and C3 to about 40% each, and C2 cannot hold
+  every unit that the floorplan gives it at that density, so most of
+  the packer ring lies east of the staging column (database 10).
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
