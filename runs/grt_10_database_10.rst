@@ -150,13 +150,27 @@ east of the column, in C3:
      - 678
      - 637
 
+A region was tried first (placement 18r, on database 10's floorplan and
+8 threads). An inclusive placement group of type power domain, bounded
+by C2 from PB's halo to the staging column's halo (19,525 um2), took
+the 4,122 named flip-flops of both lanes and the packer (in the flat
+netlist only the flip-flops keep their unit's name). Global placement
+converged, for once without a divergence, but it spreads a region's
+cells to the target density within the region, and at 6.8% of its area
+the flip-flops were spread over all of C2. The wirelength rose by half
+(HPWL 2,942,631 um at iteration 1,372, against 1,915,035 um), and the
+repair at placement began at -518.7 ps on 6,729 endpoints, where
+database 10's began at -70.9 ps on 1,429. The run was stopped there and the
+region is not kept.
+
 The placer fills C1, C2 and C3 evenly (40.0%, 40.5% and 41.5% of each
 channel's area in cells on database 10), and C2, at 92.8 um, cannot
 hold every unit that the floorplan gives it at that density. The
 lane-to-packer nets then cross the column on M6, which is what
-overflows. The next change holds the lanes and the packer in C2 by a
-placement region, as the floorplan intends, or widens C2 at C3's
-expense.
+overflows. A region that only confines the flip-flops spreads them, so the next
+change widens C2 at C3's expense, so that the packer's share of C3
+(3,834 um2 of cells in 9,237 um2 on database 10) can move west, or
+holds the packer in C2 without a density target of its own.
 
 Outcome
 -------
