@@ -525,7 +525,7 @@ its record gives at FF. TNS is in ns.
    * - place 18r
      - global placement on database 10's floorplan with the lane and packer flip-flops in a region over C2; stopped in the repair at placement
      - -518.7 at the start of the repair (placement wires)
-     - -149.6
+     - -1,261.4
      - not measured
      - 9.9% at global placement, converged
      - not run
