@@ -238,19 +238,27 @@ module prw_packer #(
   assign word_end = done_q[drain_slot] ? done_end_q[drain_slot] : new_end[drain_slot];
   assign word_handle = done_q[drain_slot] ? done_handle_q[drain_slot] : ctl_handle_q[1];
 
+  // The copies have a block of their own, marked keep, as in the rotator.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pick_q <= '1;
+    end else if (drain) begin
+      for (int c = 0; c < 8; c++) begin
+        drain_pick_q[c] <= ~(drain_slot + 2'd1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete_q <= '0;
       drain_q <= '0;
-      drain_pick_q <= '1;
       done_q <= '0;
     end else begin
       complete_q <= complete_q + 6'(complete_count);
       if (drain) begin
         drain_q <= drain_q + 6'd1;
-        for (int c = 0; c < 8; c++) begin
-          drain_pick_q[c] <= ~(drain_slot + 2'd1);
-        end
       end
       // the word four on from a draining one may complete in the same cycle
       for (int s = 0; s < RING; s++) begin

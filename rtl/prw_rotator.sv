@@ -33,10 +33,10 @@ module prw_rotator (
   logic [5:0]                  word_q;
   logic [5:0]                  dest_q;
   logic [6:0]                  length_q;
-  (* keep *) logic [5:0][7:0]  shift_q;
+  (* keep *) logic [7:0][5:0]  shift_q;  // copy, level
   logic [5:0]                  start_q;
   logic                        odd_q;
-  (* keep *) logic [3:0]       copy_q;
+  (* keep *) logic [3:0][0:0]  copy_q;   // one element per copy
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,13 +51,21 @@ module prw_rotator (
       word_q <= seg_word;
       dest_q <= seg_dest;
       length_q <= seg_length;
-      for (int l = 0; l < 6; l++) begin
-        for (int c = 0; c < 8; c++) begin
-          shift_q[l][c] <= seg_shift[l];
-        end
-      end
       start_q <= seg_start;
       odd_q <= seg_odd;
+    end
+  end
+
+  // The copies have a block of their own, marked keep, and each copy is one element of its array.
+  // Synthesis merged copies that shared an element, and each select then drove all 512 mux bits.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (seg_valid) begin
+      for (int l = 0; l < 6; l++) begin
+        for (int c = 0; c < 8; c++) begin
+          shift_q[c][l] <= seg_shift[l];
+        end
+      end
       for (int c = 0; c < 4; c++) begin
         copy_q[c] <= seg_copy;
       end
@@ -135,7 +143,7 @@ module prw_rotator (
     level[0] = merged;
     for (int l = 0; l < 6; l++) begin
       for (int j = 0; j < 64; j++) begin
-        if (shift_q[l][j/8]) begin
+        if (shift_q[j/8][l]) begin
           level[l+1][8*j +: 8] = level[l][8*((j + (1 << l)) % 64) +: 8];
         end else begin
           level[l+1][8*j +: 8] = level[l][8*j +: 8];

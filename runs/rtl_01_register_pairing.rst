@@ -103,3 +103,10 @@ not finish outside the FIFO, and the bench, coverage and mutants were not
 run, since the RTL did not change. Synthesis also merges the copies that
 ``keep`` was meant to hold apart (the packer's ``drain_pick_q`` ends as
 one pair of flops); this was seen, not acted on.
+
+The copies were acted on later: the rotator and the packer now assign
+them in ``always_ff`` blocks of their own, marked ``keep``, with one
+array element per copy, since Yosys merged the bits of one element and
+kept elements apart. Synthesis then keeps all 48 shift-select copies and
+4 copy selects of each lane and the packer's 16 drain-pick flops, where
+database 09's netlist kept 6, 1 and 2.
