@@ -94,6 +94,10 @@ of the lane registers east of the staging column, so the lane-to-packer
 nets cross it on M6, the only horizontal layer over a macro. Holding
 the packet-buffer pins over C2 made the overflow worse (4,400 tracks).
 
+After database 10 the rotator and the packer were changed so that
+synthesis keeps every select copy (48 shift-select copies per lane
+where 6 were kept); no layout has been built from that RTL yet.
+
 ## Targets and results
 
 All figures come from the clean-checkout `make signoff` of commit
