@@ -217,7 +217,9 @@ Known weaknesses:
   10), so the placement of the units around the staging column is left
   to where the snapshot falls. Moving that pass to 35% overflow or
   keeping both passes virtual converged but left the repair at
-  placement at -86.4 ps and -1,400.1 ps (`runs/place_18_timing_passes.rst`).
+  placement at -86.4 ps and -1,400.1 ps (`runs/place_18_timing_passes.rst`). On the RTL that keeps every select copy it converged
+  (iteration 1,388, CI on commit 140a6a9), which one netlist does not
+  show to be a cure.
 - The placer fills C1, C2 and C3 to about 40% each, and C2 cannot hold
   every unit that the floorplan gives it at that density, so most of
   the packer ring lies east of the staging column (database 10).
