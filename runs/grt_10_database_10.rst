@@ -172,6 +172,22 @@ change widens C2 at C3's expense, so that the packer's share of C3
 (3,834 um2 of cells in 9,237 um2 on database 10) can move west, or
 holds the packer in C2 without a density target of its own.
 
+The RTL that keeps every select copy (global route 11)
+------------------------------------------------------
+
+After the select copies were held apart in the RTL (123,526 synthesized
+cells), the flow of commit 7f0fb09 was run from synthesis to the main
+global route on 8 threads and then stopped. Global placement converged
+this time (iteration 1,388, the same in CI), the repair at placement
+ended at -6.0 ps, and the tree's repair at -55.2 ps (1,559 endpoints)
+with 5,837 hold buffers. The main route left 966 overflowing tracks
+(454 on M6), near database 09's 856, with setup at -183.8 ps, hold at
+-29.5 ps and TNS -81.8 ns on its parasitics. The packer ring still lay
+east of the staging column (2,115 of its 2,492 flip-flops in C3), with
+the output FIFO's descriptor queue west of it, in C2, so the
+divergence alone does not explain where the ring goes. C2 is filled to
+40.3% and C3 to 41.7%, as before.
+
 Outcome
 -------
 

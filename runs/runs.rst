@@ -531,3 +531,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - grt_10_database_10.rst
+   * - grt 11
+     - the flow from synthesis on the RTL that keeps every select copy, to the main global route; stopped there
+     - -183.8 (global route, before repair)
+     - -81.8
+     - -29.5 (global route, before repair)
+     - 966 tracks at global route
+     - not run
+     - not measured
+     - grt_10_database_10.rst
