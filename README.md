@@ -96,7 +96,10 @@ the packet-buffer pins over C2 made the overflow worse (4,400 tracks).
 
 After database 10 the rotator and the packer were changed so that
 synthesis keeps every select copy (48 shift-select copies per lane
-where 6 were kept); no layout has been built from that RTL yet.
+where 6 were kept). Its flow has been run to the main global route
+only (global route 11): placement converged, the route left 966
+overflowing tracks with setup at -183.8 ps before repair, and the
+packer ring still lay east of the staging column.
 
 ## Targets and results
 
