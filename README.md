@@ -48,7 +48,7 @@ routing markers at A0's spot (`runs/eco_03_b0_on_database_08.rst`).
 `signoff/pending` lists every open item with its figure and cause, and
 Listed misses below names each one.
 
-## Routed database 09
+## Runs after the release
 
 Routed database 09 (`runs/drt_09_global_route_repair.rst`) was built
 after the release, from database 08's floorplan, by the flow of commit
