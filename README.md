@@ -271,7 +271,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (25 minutes here on 6 cores on commit 140a6a9, beside a flow run, of which global placement took 15) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (26 minutes here on 6 cores on commit 1418fc0, of which global placement took 15) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
