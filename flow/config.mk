@@ -50,6 +50,11 @@ export DIE_AREA = $(wordlist 5,8,$(CORE_SIZE))
 # the synthesis buffers are taken out instead and placement buffers from real distances.
 export REMOVE_ABC_BUFFERS = 1
 
+# Shares of the free width for the west band and channels C1, C2 and C3, west to east. The east band
+# takes the rest. C2 holds about 70% of the placed logic (sorter, planner, both lanes, packer ring, skid
+# buffer), and at 42% of the width it spilled the packer ring and a third of the lanes into C3 and C1.
+export CHANNEL_SHARES ?= 0.075 0.14 0.56 0.15
+
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl

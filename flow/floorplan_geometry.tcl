@@ -23,10 +23,11 @@ proc snap {value origin step} {
 # shorter row segments beside a macro get no tap.
 set big_width 33.25
 set free_width [expr {$core_width - 4 * $big_width}]
-set west_band [expr {0.09 * $free_width}]
-set channel_1 [expr {0.21 * $free_width}]
-set channel_2 [expr {0.42 * $free_width}]
-set channel_3 [expr {0.19 * $free_width}]
+lassign $::env(CHANNEL_SHARES) west_share channel_1_share channel_2_share channel_3_share
+set west_band [expr {$west_share * $free_width}]
+set channel_1 [expr {$channel_1_share * $free_width}]
+set channel_2 [expr {$channel_2_share * $free_width}]
+set channel_3 [expr {$channel_3_share * $free_width}]
 
 set payload_a_x [snap [expr {$core_x + $west_band}] $core_x $site]
 set payload_b_x [snap [expr {$payload_a_x + $big_width + $channel_1}] $core_x $site]
