@@ -287,32 +287,43 @@ the east edge in MY. From west to east:
      - Width
      - Contents
    * - W band
-     - 19.9 um
+     - 16.6 um
      - command and commit input registers, the four-entry command buffer, slot counts, busy contexts
    * - PA
      - 33.25 um
      - P0 to P3 (`g_slot[0..3].u_payload`), MY, pins east
    * - C1
-     - 46.5 um
+     - 31.0 um
      - payload wrapper registers, the write fan-out of both intake write ports, each lane's 8-to-1 payload read mux
    * - PB
      - 33.25 um
      - P4 to P7 (`g_slot[4..7].u_payload`), R0, pins west
    * - C2
-     - 92.8 um
+     - 123.8 um
      - edit-list block, sorter and planner in the west part, return registers and skid buffer along the north edge, staging wrapper registers at the S pins, both lanes and the packer ring in the east part
    * - S
      - 33.25 um
      - staging (`u_stage.g_bank[b].g_half[h]`), R0, pins west
    * - C3
-     - 42.0 um
+     - 33.2 um
      - FIFO wrapper and pair registers, descriptor queue, flop path, output control
    * - F
      - 33.25 um
      - output FIFO (`u_out_fifo.g_quarter[q]`), R0, pins west
    * - East band
-     - 19.8 um
+     - 16.5 um
      - output register
+
+The channel widths follow the logic that each channel holds, since the
+placer fills every channel to about the same density. At 42% of the
+free width C2 could not hold its units, and the placer pushed the
+packer ring and a third of the lane registers into C3 and C1, whose nets
+then overflowed M6 over S (global routes 10 and 11). The shares are a
+flow setting (`CHANNEL_SHARES`): 7.5% of the free width for each outer
+band, 14% for C1, 56% for C2 and 15% for C3. On the placement of
+global route 12b C2 holds 61% of the cell area, C1 13% and C3 15%, and
+every unit lies in its own channel. The outer bands keep 16 um, the
+14 um that a tapped row segment needs plus the halo.
 
 In a column the four macros are ordered by index from the top (S holds
 bank 0 half 0, bank 0 half 1, bank 1 half 0 and bank 1 half 1) and

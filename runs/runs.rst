@@ -540,3 +540,21 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - grt_10_database_10.rst
+   * - grt 12a
+     - global route 11's netlist on channel shares 0.08, 0.17, 0.52 and 0.15, floorplan to the main global route
+     - -95.7 (global route, before repair)
+     - -89.1
+     - -19.3 (global route, before repair)
+     - 16 tracks at global route
+     - not run
+     - not measured
+     - grt_12_channel_shares.rst
+   * - grt 12b
+     - the same on shares 0.075, 0.14, 0.56 and 0.15 (the flow's setting from commit ee8a649), floorplan to the main global route
+     - -75.7 (global route, before repair)
+     - -21.7
+     - -17.0 (global route, before repair)
+     - 27 tracks at global route
+     - not run
+     - not measured
+     - grt_12_channel_shares.rst
