@@ -17,6 +17,18 @@ report_tns
 repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# RESET INPUTS IN SHIFT
+# In func the raw resets enter their synchronizers asynchronously and are false paths for hold. In shift
+# they are timed, and sign-off found ring_rst_n 14 ps short of hold there (B0 on database 08) and
+# core_rst_n 26 ps short (database 09). The check is the same in both modes, so the exception is lifted
+# for one hold repair here and then set again.
+set reset_inputs [get_ports {core_rst_n ring_rst_n}]
+unset_path_exceptions -hold -from $reset_inputs
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_false_path -hold -from $reset_inputs
+report_checks -from $reset_inputs -path_delay min -format end
+
 detailed_placement
 check_placement
 
