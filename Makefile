@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place-global place flow check-floorplan place-image clean-flow
+.PHONY: synth floorplan place-skip-io place-global place flow check-floorplan place-image clean-flow
 RESULTS = $(WORK_HOME)/results/asap7/prw/base
 
 synth:
@@ -23,7 +23,10 @@ synth:
 floorplan: synth
 	$(ORFS) floorplan
 
-place-global: floorplan
+place-skip-io: floorplan
+	$(ORFS) $(RESULTS)/3_1_place_gp_skip_io.odb
+
+place-global: place-skip-io
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place: floorplan
@@ -236,14 +239,16 @@ signoff: final
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last lines give the result and time of each.
 # The model test and the bench need no layout, so they run beside the flow, whose synthesis and
-# floorplan take one core. The three checks of the placed database then run side by side. Each step
-# writes its own log, and the logs are printed at the end in the order of CI_STEPS.
-CI_STEPS = model-test bench place-global check-floorplan scan-sim early
+# floorplan take one core. The early sign-off run and the scan shift simulation need only the taps and
+# the stitched chains, so they take the database of the first placement pass (pins not yet placed,
+# cells not yet legal) while global placement goes on. The floorplan check then reads the placed
+# database. Each step writes its own log, and the logs are printed at the end in the order of CI_STEPS.
+CI_STEPS = model-test bench place-skip-io early scan-sim place-global check-floorplan
 CI_LOG = $(WORK_HOME)/ci
 
-# $(call ci_step,step,cores)
+# $(call ci_step,step,cores[,database])
 ci_step = start=$$(date +%s); \
-  if $(MAKE) --no-print-directory $(1) NUM_CORES=$(2) PLACED_ODB=$(RESULTS)/3_3_place_gp.odb \
+  if $(MAKE) --no-print-directory $(1) NUM_CORES=$(2) PLACED_ODB=$(RESULTS)/$(or $(3),3_3_place_gp.odb) \
     > $(CI_LOG)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
   echo "$(1) $$result $$(($$(date +%s) - start))" | tee $(CI_LOG)/$(1).result
 
@@ -251,10 +256,11 @@ ci_step = start=$$(date +%s); \
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG) && date +%s > $(CI_LOG)/start
 	@{ $(call ci_step,model-test,1); $(call ci_step,bench,4); } & \
+	$(call ci_step,place-skip-io,$(NUM_CORES)); \
+	{ $(call ci_step,early,4,3_1_place_gp_skip_io.odb); } & \
+	{ $(call ci_step,scan-sim,1,3_1_place_gp_skip_io.odb); } & \
 	$(call ci_step,place-global,$(NUM_CORES)); \
-	{ $(call ci_step,check-floorplan,1); } & \
-	{ $(call ci_step,scan-sim,1); } & \
-	$(call ci_step,early,4); \
+	$(call ci_step,check-floorplan,1); \
 	wait
 	@for step in $(CI_STEPS); do cat $(CI_LOG)/$$step.log; done
 	@passed=0; failed=0; \
