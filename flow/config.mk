@@ -71,7 +71,10 @@ export PLACE_DENSITY = 0.55
 # The placer's default bins (0.69 x 0.43 um) are narrower than a scan flop, and its density penalty
 # grows 5% an iteration unless the wirelength grows by 446,000 um in one. Global placement then
 # diverged below 20% overflow. Coarser bins and a 20,000 um reference let it converge (placement 15d).
-export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256 -reference_hpwl 20000000
+# Its routability rounds stop once the weighted congestion estimate falls below the target. On this
+# floorplan the estimate levels off near 1.25 and never met the stock target, so all fifteen rounds
+# ran. At 1.30 they stop after eight, with the same global route and 159 s less (global route 12c).
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256 -reference_hpwl 20000000 -routability_target_rc_metric 1.30
 export GPL_TIMING_DRIVEN = 1
 # The placer's two stock timing passes stay. Placements 06 to 08 tried fewer passes, reverted buffers
 # and a later second pass, and each ended worse or diverged.
