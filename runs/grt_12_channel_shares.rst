@@ -140,3 +140,44 @@ and they become the flow's setting (commit ee8a649). The floorplan
 check passes on 12b's placement. Global placement still runs every
 routability round that it allows, since its congestion estimate stays
 above its target (1.216 on 12b), and took 14.8 min here.
+
+Routability rounds (global route 12c)
+-------------------------------------
+
+Global placement on 12b ran fifteen routability rounds, each reverting
+to its snapshot with more inflation, and ended with "could not reach
+target": the placer's weighted congestion estimate fell from 1.778 to
+about 1.25 by the twelfth round and stayed there, while the global
+route found only 27 overflowing tracks. The rounds took most of the
+placement's 885 s. Global route 12c took 12b's floorplan and netlist
+and stopped the rounds at an estimate of 1.30 (`-routability_target_rc_metric`),
+on 4 threads::
+
+   [INFO GPL-0047] Routability iteration weighted routing congestion: 1.2852
+   [INFO GPL-0090] Routability finished. Target routing congestion achieved succesfully.
+   [INFO GPL-1001] Global placement finished at iteration 1032
+
+The estimates of rounds 1 to 8 were those of 12b to the fourth digit,
+so the placement does not depend on the thread count up to there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12b (fifteen rounds)
+     - 12c (eight rounds)
+   * - global placement
+     - 885 s, iteration 1,763, HPWL 1,735,811 um
+     - 726 s, iteration 1,032, HPWL 1,695,960 um
+   * - repair at placement
+     - +0.15 ps
+     - +0.01 ps
+   * - tree repair
+     - -31.3 ps, 356 endpoints, 6,412 hold buffers
+     - -19.7 ps, 195 endpoints, 7,151 hold buffers
+   * - main global route
+     - 27 tracks, -75.7 ps, hold -17.0 ps, TNS -21.7 ns
+     - 27 tracks, -75.7 ps, hold -13.3 ps, TNS -13.1 ns
+
+The target of 1.30 is the flow's setting from commit 728bba0. CI's
+global placement on that commit stopped at the same iteration (1,032).

@@ -558,3 +558,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - grt_12_channel_shares.rst
+   * - grt 12c
+     - 12b's floorplan, routability rounds stopped at an estimate of 1.30, to the main global route
+     - -75.7 (global route, before repair)
+     - -13.1
+     - -13.3 (global route, before repair)
+     - 27 tracks at global route
+     - not run
+     - not measured
+     - grt_12_channel_shares.rst

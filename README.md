@@ -146,11 +146,13 @@ the project's own checks on its extraction
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,160, and 811 moved against 1,600 | missed (cells), met (moved) |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 26 min 30 s on commit 98293e6 on this machine,
-with 6 cores and nothing beside it, over the 20 minutes aimed at: its
-global placement took 16 min 50 s, since it diverges and falls back to
-a snapshot as on database 09 (19 min 55 s on commit 302b541 beside the
-flow of database 09).
+CI (`make ci`) passed in 1,337 s (22 min) on commit d45e7c2 on this
+machine, with 6 cores, beside two flow runs, against the 20 minutes
+aimed at. Its global placement took 822 s of that: it now converges and
+stops its routability rounds at the flow's congestion target
+(`runs/grt_12_channel_shares.rst`), and the early sign-off run and the
+scan shift simulation run beside it on the first placement pass. On
+commit 1418fc0, alone on the machine, CI took 1,570 s.
 
 Known weaknesses:
 
@@ -271,7 +273,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (26 minutes here on 6 cores on commit 1418fc0, of which global placement took 15) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (22 minutes here on 6 cores on commit d45e7c2, of which global placement took 14) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
