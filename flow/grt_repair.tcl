@@ -26,8 +26,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 unset_path_exceptions -hold -from $reset_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-set_false_path -hold -from $reset_inputs
 report_checks -from $reset_inputs -path_delay min -format end
+set_false_path -hold -from $reset_inputs
 
 detailed_placement
 check_placement
