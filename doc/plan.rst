@@ -493,6 +493,9 @@ Scan is full and uses 16 chains:
   A gate is clocked ahead of its registers, so no gate takes an enable
   that comes late in the cycle from a port. The output FIFO's spare and
   output registers, whose loads follow `out_ready`, hold by a select.
+  The spare's data register loads whenever the spare is empty or its
+  word leaves in that cycle, so its select needs `out_ready` through one
+  gate and not through the FIFO's whole read and write decision.
   The 64x256 wrappers' write-data registers load in every cycle, since
   the macro writes only with its registered write enable, and a free
   skid entry loads the return pins in every cycle.

@@ -59,6 +59,7 @@ module prw_out_fifo (
   logic [5:0]   spare_entry;              // a delayed word is always the one before write_word
   logic [511:0] spare_data;
   logic         spare_load;
+  logic         spare_capture;
   logic         spare_room;
   logic         front_valid;
   logic         front_load;
@@ -160,6 +161,11 @@ module prw_out_fifo (
   assign write_direct = write_want && !delay_load;
   assign spare_load = front_load || delay_load;
 
+  // The spare's data register loads whenever the spare is empty or its word leaves in this cycle, to
+  // the output register or to a macro. That covers every spare_load and needs out_ready through one
+  // gate, where spare_load needs it through the whole read and write decision.
+  assign spare_capture = word_valid && (!spare_valid || !spare_front || out_free);
+
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       group_read[g] = read_now && read_group == g[0];
@@ -215,7 +221,7 @@ module prw_out_fifo (
   // The spare and output registers hold by a select, not by a clock gate. Their loads depend on
   // out_ready, which arrives late in the cycle, and a gate is clocked ahead of its registers.
   always_ff @(posedge clk) begin
-    if (spare_load) begin
+    if (spare_capture) begin
       spare_data <= word_data;
     end
   end
