@@ -68,18 +68,16 @@ unit-cells:
 
 # ROUTING AND ROUTED ECO
 # Global route runs the project's own steps: the route with its clock-net splits and macro clock trim
-# (flow/global_route.tcl), the repair on its parasitics and a full route (flow/grt_repair.tcl), and a
-# second repair on those routes (flow/grt_repair_routed.tcl). The detailed route
-# is kept as 5_2_route_drt.odb. The timing ECO reads it, writes its repair and global route as
-# 5_2_route_eco_grt.odb and its detailed route as 5_2_route_eco.odb, which the fill and final steps
-# then take as 5_2_route.odb. It is left out of make final, since on routed database 06 it ended worse
-# than it began (runs/drt_07_route_eco.rst).
+# (flow/global_route.tcl), then the repair on its parasitics and a full route (flow/grt_repair.tcl). The
+# detailed route is kept as 5_2_route_drt.odb. The timing ECO reads it, writes its repair and global
+# route as 5_2_route_eco_grt.odb and its detailed route as 5_2_route_eco.odb, which the fill and final
+# steps then take as 5_2_route.odb. It is left out of make final, since on routed database 06 it ended
+# worse than it began (runs/drt_07_route_eco.rst).
 .PHONY: route route-eco
 route: place
 	$(ORFS) $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair_routed.tcl RUN_LOG_NAME_STEM=5_1_grt_repair_routed
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 

@@ -43,5 +43,5 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repair.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repair.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
