@@ -567,3 +567,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - grt_12_channel_shares.rst
+   * - drt 12
+     - global route 12b through the repair on the global route (first repair, reset inputs' hold, full route), detailed route and GDS; a whole sign-off run, the project's own checks and the B0 repair to its estimate
+     - -57.5 (sign-off, SS)
+     - -9.9 (sign-off, SS)
+     - -4.2 (sign-off, FF, both modes)
+     - 34 tracks at global route after repair
+     - 1 marker after pass 16; LVS clean, DRC passed on 166 of 828 windows
+     - 20,980
+     - drt_12_database_12.rst

@@ -11,7 +11,7 @@ output-FIFO macros). Two revisions are planned: A0 as built, and B0, an
 ECO on A0's routed database for 10 ps of hold uncertainty and a 100 ps
 transition limit.
 
-![routed design, detailed route 08](doc/route.png)
+![routed database 12](doc/route.png)
 
 The design is **not signed off**. Release 1.0 is the result of `make
 signoff NUM_CORES=8` run once on a clean checkout of commit de9e888
@@ -60,21 +60,23 @@ checks were run on it (`signoff run --only`, so no sign-off), with the
 project's own checks on that extraction; its routing, DRC and LVS were
 not checked, since the router left 445 markers.
 
-| Figure | Database 08 (release 1.0) | Database 09 |
-|---|---|---|
-| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -82.9 ps, 1,969 endpoints, TNS -43.4 ns |
-| Output setup at SS | met | -49.6 ps at `pb_rsp_credit` (2 endpoints) |
-| Hold WNS at FF, func | -26.6 ps, 554 endpoints | -2.2 ps, 8 endpoints |
-| Hold WNS, shift | -27.9 ps at SS, 21 endpoints | -25.6 ps at SS, 2 endpoints (`core_rst_n` into the reset synchronizer) |
-| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 54, worst 273.2 ps |
-| Clock slew at every tree pin | 114.5 ps at SS, 18 pins | 86.7 ps at SS, 2 pins (macro chain buffers); 78.5 ps at TT and 75.8 ps at FF |
-| Port-register skew | 71.6 ps at SS, 102 of 5,710 registers | 56.4 ps at SS, 32 of 5,710 registers; TT and FF within 50 ps |
-| Flop skew at SS / FF | 124.5 / 92.7 ps | 100.3 / 70.6 ps |
-| Macros inside their clock window at FF | 1 of 24 | 8 of 24 |
-| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.38%, 3.13% |
-| B0 gap | 12,692 cells predicted | 8,046 cells predicted (5,407 hold endpoints, 2,639 data nets) |
-| B0 repair on its estimate, before its route | 10,160 cells | 3,082 cells (2,512 slew buffers, 479 resized, 91 hold buffers) |
-| Router markers after 16 passes | 6, under the M5 strap pair beside payload macro 2 | 445, in front of the staging column; none at the strap pair |
+| Figure | Database 08 (release 1.0) | Database 09 | Database 12 |
+|---|---|---|---|
+| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -82.9 ps, 1,969 endpoints, TNS -43.4 ns | -57.5 ps, 733 endpoints, TNS -9.9 ns |
+| Output setup at SS | met | -49.6 ps at `pb_rsp_credit` (2 endpoints) | met (`pb_rsp_credit` +93.0 ps) |
+| Hold WNS at FF, func | -26.6 ps, 554 endpoints | -2.2 ps, 8 endpoints | -4.2 ps, 16 endpoints (`cmd_data` inputs) |
+| Hold WNS, shift | -27.9 ps at SS, 21 endpoints | -25.6 ps at SS, 2 endpoints (`core_rst_n` into the reset synchronizer) | -4.2 ps at FF, 16 endpoints (the same as func); the reset inputs met |
+| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 54, worst 273.2 ps | 98, worst 448.8 ps (a `test_mode` net) |
+| Clock slew at every tree pin | 114.5 ps at SS, 18 pins | 86.7 ps at SS, 2 pins (macro chain buffers); 78.5 ps at TT and 75.8 ps at FF | 58.0 ps at SS, 55.2 ps at TT, 55.5 ps at FF, no pin over 80 ps |
+| Port-register skew | 71.6 ps at SS, 102 of 5,710 registers | 56.4 ps at SS, 32 of 5,710 registers; TT and FF within 50 ps | within 50 ps at every corner (clocks check passed) |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 100.3 / 70.6 ps | 84.8 / 57.9 ps |
+| Macros inside their clock window at FF | 1 of 24 | 8 of 24 | 13 of 24 |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.38%, 3.13% | 6.04%, 2.41% |
+| B0 gap | 12,692 cells predicted | 8,046 cells predicted (5,407 hold endpoints, 2,639 data nets) | 9,577 cells predicted (7,166 hold endpoints, 2,411 data nets) |
+| B0 repair on its estimate, before its route | 10,160 cells | 3,082 cells (2,512 slew buffers, 479 resized, 91 hold buffers) | 3,389 cells (2,753 slew buffers, 498 resized, 138 hold buffers) |
+| Router markers after 16 passes | 6, under the M5 strap pair beside payload macro 2 | 445, in front of the staging column; none at the strap pair | 1, an M2 spacing at a pin of staging bank 1 half 0 |
+| LVS and DRC | 3 shorts, 8 DRC markers | not run | LVS clean; DRC passed (166 of 828 windows) |
+| Global route overflow before detailed routing | 869 tracks | 874 tracks | 34 tracks |
 
 The B0 ECO's repair on database 09 ran to its own estimate only
 (`make b0-repair`); its route and sign-off were not run. Database 09 is
@@ -100,6 +102,21 @@ where 6 were kept). Its flow has been run to the main global route
 only (global route 11): placement converged, the route left 966
 overflowing tracks with setup at -183.8 ps before repair, and the
 packer ring still lay east of the staging column.
+
+Routed database 12 (`runs/drt_12_database_12.rst`) is the third attempt
+at the markers, on that netlist. The channel widths now follow the
+logic that each channel holds, C2 taking 56% of the free width, so the
+packer ring and both lanes sit beside the staging pins and the main
+global route leaves 27 overflowing tracks
+(`runs/grt_12_channel_shares.rst`). The repair on the global route
+ends with a full route of every net, which kept its gains (-38.3 ps),
+and it now also repairs the raw reset inputs' hold as shift times it.
+The router left one marker. A whole `signoff run` on the database
+passes LVS, DRC on its sampled windows, the clocks check with port
+skew, the grid, the drop and gatesim, and `make check-clock-slew`
+passes at every corner; slack, electrical and rtl stay open. It was
+built stage by stage from global route 12b, not by `make signoff` from
+a clean checkout, and its B0 ECO ran to the repair's own estimate only.
 
 ## Targets and results
 
@@ -183,19 +200,23 @@ Known weaknesses:
   passes the check alone, `make rtl-read` holds the output FIFO to its
   RTL (3,142 of 3,142 registers), `equiv` proves the final netlist equal
   to the synthesized one and the bench passes on both netlists.
-- Synthesis merges the select copies that the RTL marks `keep`: each
-  rotator's 48 shift-select registers end as 6 and the packer's 16 drain
-  selects as 2, so every select drives 512 mux bits through repair
-  buffers instead of 64. The flow's synthesis script does not keep them
-  apart yet.
+- In release 1.0 synthesis merged the select copies that the RTL marks
+  `keep`: each rotator's 48 shift-select registers ended as 6 and the
+  packer's 16 drain selects as 2, so every select drove 512 mux bits
+  through repair buffers instead of 64. Since commit e6a6d8a each copy
+  is assigned in an `always_ff` block of its own and synthesis keeps
+  48, 4 and 16; database 12 is the first routed database with them.
 - The locked `[power]` figures are added by sign-off to the macro views'
   own power (2.8 mW for each macro, accessed or not), so the drop
   analysis charges 6.9 mW for each 64x256 and 3.8 mW for each 64x28
   against the 4 and 1 mW that the requirements give, 233.8 mW in all
   where the requirements' figures give 164.9 mW.
-- The SRAM input registers stand at their pin edges, and global route
-  finds its overflow in front of the staging column, where the registers'
-  inputs and the read data cross the same rows.
+- Up to database 11 the global route overflowed in front of the
+  staging column (856 to 3,251 tracks), because C2 was too narrow for
+  its units and the placer pushed the packer ring and a third of the
+  lanes across the column. The channel widths now follow the logic
+  that each channel holds, and the main global route leaves 27 tracks
+  (`runs/grt_12_channel_shares.rst`).
 - The flow does not repeat exactly. On the same netlist, floorplan and
   thread count, the second timing-driven pass of global placement
   inserted 19,013 buffers for database 08 and 19,020 for database 06,
