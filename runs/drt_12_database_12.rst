@@ -182,8 +182,11 @@ Causes left
   gate (commit 0c88fa0), which no routed database has yet.
 - Data slew: the worst four pins hang on the output of an `INVx1` of
   `test_mode` at the south edge, 170 um from the reset synchronizer's
-  bypass gates that it drives. The flow times func with `test_mode`
-  tied to 0, so that net is constant there and no repair looks at it.
+  bypass gates that it drives. The flow's own timing reports that net
+  at 440 ps on the global route after the repair, with `test_mode`
+  tied or free, yet the slew repair left it. The tie makes the net
+  constant in func, and the repair is taken to skip it for that
+  reason; this has not been shown.
 - Hold: 16 `cmd_data` inputs into the intake's entry registers miss by
   up to 4.2 ps at FF, and 7,051 flop endpoints lie under B0's 10 ps. The
   repair on the global route left +10 ps, and its full route brought
