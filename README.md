@@ -256,24 +256,25 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure:
+Each row of `signoff/pending`, with its figure. A0's rows give routed
+database 12, the best A0 so far; release 1.0 (database 08) misses more,
+as the table above shows. B0's rows give ECO 03 on database 08, since
+no B0 has been routed on database 12.
 
-- `prw:slack`: setup -152.6 ps at SS (3,191 endpoints), hold -26.6 ps
-  at FF (554 endpoints) and -27.9 ps at SS (20 endpoints), after three attempts (databases 05 and 06, the
-  latter rebuilt as database 08, and the routed ECO of detailed route
-  07).
-- `prw:electrical`: 1,878 data pins over 150 ps at SS, worst 340.1 ps.
-- `prw:clocks`: port-register skew 71.6 ps at SS against 50 ps.
-- `prw:lvs`, `prw:drc`, `prw:routing`: 3 shorts, 8 DRC markers and 7
-  routing markers, six of them at x = 62 um, y = 81.5 to 84.5 um.
-- `prw:rtl` (a fault of the check): 10,449 of 18,996 registers read as
+- `prw:slack`: setup -57.5 ps at SS (733 endpoints), hold -4.2 ps at
+  FF (16 endpoints), after five attempts (databases 05, 06 and 08, the
+  routed ECO of detailed route 07, database 09 and database 12).
+- `prw:electrical`: 98 data pins over 150 ps at SS, worst 448.8 ps on a
+  `test_mode` net.
+- `prw:routing`: one router marker at a staging pin, after three
+  attempts (the route fix step, database 09, database 12).
+- `prw:rtl` (a fault of the check): 10,041 of 19,011 registers read as
   different from the RTL.
 - `placed_cells`: the planned size corrected to about 125,000
   synthesized cells against the requirements' 50,000.
-- `clock_slew`: 114.5 ps at SS on 18 clock-tree pins.
-- `clock_tree`: flop skew 124.5 ps at SS, 23 of 24 macros outside their
+- `clock_tree`: flop skew 84.8 ps at SS, 11 of 24 macros outside their
   window at FF.
-- `b0_gap`: 12,692 cells predicted against about 2,000.
+- `b0_gap`: 9,577 cells predicted against about 2,000.
 - `macro_power`: the locked macro power is added to the views' own 2.8
   mW per macro (245.7 mW in all).
 - `prw_b0:slack`: setup -307.1 ps at SS (4,359 endpoints), hold -3.0 ps
