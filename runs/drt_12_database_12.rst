@@ -125,9 +125,22 @@ verdict lines of the run::
    FAIL  drc          3 of 4 items passed
            fail pending/*: nothing fails under the pending row prw:drc: remove the row
 
+and, at the end::
+
+   OPEN  routing      5 of 6 items passed
+           fail rules/Metal_Spacing/M2: 1 in .../routing/violations.txt: inst:u_stage.g_bank[1].g_half[0].u_staging.u_ram and u_stage.g_bank[1].g_half[0].u_staging.write_data[223] at 239.969 93.267 um
+   PASS  goals        8 of 8 items passed
+   FAIL  record       15 of 19 items passed
+           fail setup_slack_ns: -0.057462, recorded as -0.15256 (within 0.02)
+   SIGNOFF FAIL prw (not signed off): 21 passed; failed: drc, lvs, clocks, record; open: rtl, routing, slack, electrical
+
 LVS, DRC (on 166 of the die's 828 windows) and the clocks check, port
 skew included, fail only on their pending rows, which were written for
-database 08, so those rows are removed. The rtl check reads 10,041 of
+database 08, so those rows are removed. The record check compares the
+run's figures with those that release 1.0 wrote to `runs/signoff.csv`
+(setup, hold, cell area and wirelength differ, all for the better but
+the area); this run was not recorded, since it does not come from a
+clean checkout. Power at the sign-off workload is 245.6 mW. The rtl check reads 10,041 of
 19,011 registers as different, the fault of the check that its `tool:`
 row describes.
 
