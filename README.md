@@ -163,13 +163,14 @@ the project's own checks on its extraction
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,160, and 811 moved against 1,600 | missed (cells), met (moved) |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 1,337 s (22 min) on commit d45e7c2 on this
-machine, with 6 cores, beside two flow runs, against the 20 minutes
-aimed at. Its global placement took 822 s of that: it now converges and
-stops its routability rounds at the flow's congestion target
-(`runs/grt_12_channel_shares.rst`), and the early sign-off run and the
-scan shift simulation run beside it on the first placement pass. On
-commit 1418fc0, alone on the machine, CI took 1,570 s.
+CI (`make ci`) passed in 1,094 s (18 min) on commit 8f7cc01 on this
+machine, with 6 cores, beside the routing check of a sign-off run,
+within the 20 minutes aimed at. Its global placement took 574 s of
+that: it converges and stops its routability rounds at the flow's
+congestion target (`runs/grt_12_channel_shares.rst`), and the early
+sign-off run and the scan shift simulation run beside it on the first
+placement pass. On commit d45e7c2, beside two flow runs, CI took
+1,337 s, and on commit 1418fc0, alone, 1,570 s.
 
 Known weaknesses:
 
@@ -295,7 +296,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (22 minutes here on 6 cores on commit d45e7c2, of which global placement took 14) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (18 minutes here on 6 cores on commit 8f7cc01, of which global placement took 10) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
