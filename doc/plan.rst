@@ -1118,8 +1118,12 @@ Everything else in A0 is closed to A0's own figures. From the first
 routed A0 run on, the flow writes the B0 gap report, which reads the A0
 database with B0's constraints and gives:
 
-- Hold endpoints under 10 ps at FF in either mode, grouped by macro,
-  with the other endpoints counted apart.
+- Hold endpoints that fail at FF in either mode with B0's 10 ps of
+  hold uncertainty, grouped by macro, with the other endpoints counted
+  apart. Each costs B0 one delay cell. Until commit 0b36558 the report
+  also counted endpoints up to 10 ps above that, which on routed
+  database 12 gave 7,166 endpoints where 101 fail and the B0 repair
+  added 138 hold buffers.
 - Data nets over 100 ps at SS, grouped the same way.
 - The cells that B0 would add or resize for them, which must stay under
   about 2,000, leaving the rest of the 3,000 for what the gap report

@@ -10,7 +10,9 @@ set hold_uncertainty 10
 if {[info exists ::env(B0_HOLD_UNCERTAINTY_PS)]} {
   set hold_uncertainty $::env(B0_HOLD_UNCERTAINTY_PS)
 }
-set hold_threshold 10
+# An endpoint costs B0 a delay cell only where it fails with B0's uncertainty. A threshold of 10 ps on
+# top of that counted 7,166 endpoints on routed database 12, where 101 fail and B0's repair added 138.
+set hold_threshold 0
 if {[info exists ::env(B0_HOLD_SLACK_PS)]} {
   set hold_threshold $::env(B0_HOLD_SLACK_PS)
 }

@@ -11,7 +11,7 @@ ODB = os.environ.get("ODB_FILE", "build/flow/results/asap7/prw/base/6_final.odb"
 SPEF_DIR = os.environ.get("SPEF_DIR", "")
 WORK = pathlib.Path(os.environ.get("B0_WORK", "build/checks/b0"))
 CELL_LIMIT = int(os.environ.get("B0_CELL_LIMIT", "2000"))
-HOLD_SLACK_PS = os.environ.get("B0_HOLD_SLACK_PS", "10")
+HOLD_SLACK_PS = os.environ.get("B0_HOLD_SLACK_PS", "0")
 SLEW_PS = os.environ.get("B0_SLEW_PS", "100")
 TIMEOUT_S = int(os.environ.get("B0_TIMEOUT_S", "3600"))
 
@@ -86,7 +86,7 @@ for mode in ("func", "shift"):
     for group, pin, slack in read_rows("hold", mode):
         hold[group][pin] = min(slack, hold[group].get(pin, slack))
         counts[group, mode] += 1
-print(f"hold endpoints under {HOLD_SLACK_PS} ps at FF, hold uncertainty 10 ps:")
+print(f"hold endpoints at or under {HOLD_SLACK_PS} ps of slack at FF, hold uncertainty 10 ps:")
 print(f"  {'group':44} {'func':>6} {'shift':>6} {'pins':>6} {'worst ps':>9}")
 for group in sorted(hold, key=lambda name: (name in ("flops", "ports"), name)):
     print(f"  {group:44} {counts[group, 'func']:6d} {counts[group, 'shift']:6d} {len(hold[group]):6d} "

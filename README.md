@@ -72,7 +72,7 @@ not checked, since the router left 445 markers.
 | Flop skew at SS / FF | 124.5 / 92.7 ps | 100.3 / 70.6 ps | 84.8 / 57.9 ps |
 | Macros inside their clock window at FF | 1 of 24 | 8 of 24 | 13 of 24 |
 | SLVT share, hold-buffer area | 5.65%, 2.60% | 6.38%, 3.13% | 6.04%, 2.41% |
-| B0 gap | 12,692 cells predicted | 8,046 cells predicted (5,407 hold endpoints, 2,639 data nets) | 9,577 cells predicted (7,166 hold endpoints, 2,411 data nets) |
+| B0 gap | 12,692 cells predicted | 8,046 cells predicted (5,407 hold endpoints, 2,639 data nets) | 9,577 cells predicted (7,166 hold endpoints, 2,411 data nets); 2,512 (101 hold endpoints) by the corrected report |
 | B0 repair on its estimate, before its route | 10,160 cells | 3,082 cells (2,512 slew buffers, 479 resized, 91 hold buffers) | 3,389 cells (2,753 slew buffers, 498 resized, 138 hold buffers) |
 | Router markers after 16 passes | 6, under the M5 strap pair beside payload macro 2 | 445, in front of the staging column; none at the strap pair | 1, an M2 spacing at a pin of staging bank 1 half 0 |
 | LVS and DRC | 3 shorts, 8 DRC markers | not run | LVS clean; DRC passed (166 of 828 windows) |
@@ -275,7 +275,9 @@ no B0 has been routed on database 12.
   synthesized cells against the requirements' 50,000.
 - `clock_tree`: flop skew 84.8 ps at SS, 11 of 24 macros outside their
   window at FF.
-- `b0_gap`: 9,577 cells predicted against about 2,000.
+- `b0_gap`: 2,512 cells predicted against about 2,000 (101 hold
+  endpoints, 2,411 data nets), with the hold threshold corrected after
+  database 12.
 - `macro_power`: the locked macro power is added to the views' own 2.8
   mW per macro (245.7 mW in all).
 - `prw_b0:slack`: setup -307.1 ps at SS (4,359 endpoints), hold -3.0 ps
