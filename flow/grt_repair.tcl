@@ -14,7 +14,13 @@ report_tns
 # hold to 10 ps beyond A0's own limits, the margins that the B0 ECO needs on its frozen flops and macros.
 # The repair runs outside an incremental route, as the flow's own step does. Inside one every change is
 # routed as it is made, and the slew repair slowed to about 250 nets a minute.
+
+# The resizer skips a net that case analysis holds constant, which left the test_mode net at 449 ps at SS
+# on routed database 12. The mode is freed for the slew repair alone and tied again as the func SDC ties it.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(DATA_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
