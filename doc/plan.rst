@@ -1102,9 +1102,14 @@ tree and before detailed routing (`flow/grt_repair.tcl`):
   (`HOLD_SLACK_MARGIN`), which is B0's extra 5 ps with 5 ps to spare
   for the wires that B0's own cells change.
 - Slew is repaired on every data net, not only on those into macros,
-  with a margin of 34% (`DATA_SLEW_MARGIN`), so that 150 ps becomes
-  99 ps at SS. A net that the B0 check finds over 100 ps would cost B0
-  a buffer whatever drives it.
+  with a margin of 40% (`DATA_SLEW_MARGIN`), so that 150 ps becomes
+  90 ps at SS. A net that the B0 check finds over 100 ps would cost B0
+  a buffer whatever drives it. Routing adds to a net's slew unevenly:
+  on database 12 the extraction read 1.17 times the global route's slew
+  at the median over the nets that crossed 100 ps, and a 34% margin
+  (99 ps) left 2,408 nets over 100 ps. On the clean-checkout run's
+  tree, 40% cut the nets over 90 ps on the global route from 3,309 to
+  1,069 for 11 ps of setup (global route 13).
 
 The routed ECO (`make route-eco`) applies the same margins on the
 routed database's own extraction. On routed database 06 it met both on

@@ -124,9 +124,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ROUTED ECO
 # The last setup, hold and slew misses are repaired on the routed database with extracted parasitics
-# (flow/route_eco.tcl). Data nets are repaired to 100 ps at SS there, the B0 limit, since a net from a
-# frozen flop that passes 150 ps but not 100 ps would cost B0 a buffer.
-export DATA_SLEW_MARGIN = 34
+# (flow/route_eco.tcl). A net from a frozen flop that passes 150 ps but not 100 ps would cost B0 a
+# buffer, so data nets are repaired to 90 ps at SS here and on the global route. At 99 ps, 1,000 of the
+# nets that the global route of database 12 read at 90 to 99 ps were over 100 ps once routed.
+export DATA_SLEW_MARGIN = 40
 
 # REPORTS
 # The stock metrics report takes minutes a stage at this size. Timing is reported on its own instead.

@@ -576,3 +576,12 @@ its record gives at FF. TNS is in ns.
      - 1 marker after pass 16; LVS clean, DRC passed on 166 of 828 windows
      - 20,980
      - drt_12_database_12.rst
+   * - grt 13
+     - the clean-checkout run's clock tree (commit 0b36558) through the repair on the global route with a 40% slew margin and `test_mode` free, to its full route
+     - -106.1 (global route after repair; the clean-checkout run's 34% read -94.9)
+     - -65.7
+     - -6.5 (global route after repair; -2.0 at 34%)
+     - 149 tracks at global route after repair (106 at 34%)
+     - not run
+     - 21,310 (20,890 at 34%)
+     - grt_13_repair_margins.rst
