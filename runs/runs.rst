@@ -585,3 +585,21 @@ its record gives at FF. TNS is in ns.
      - not run
      - 21,310 (20,890 at 34%)
      - grt_13_repair_margins.rst
+   * - drt 13
+     - `make signoff` from a clean checkout of commit 0b36558: the flow to GDS, a whole sign-off run with `--record`, the project's own checks and the B0 ECO
+     - -127.9 (sign-off, SS)
+     - -74.2 (sign-off, SS)
+     - -7.6 (sign-off, FF, both modes)
+     - 131 tracks at the main global route, 106 after the repair
+     - none after pass 6; LVS clean, DRC passed
+     - 20,890
+     - drt_13_clean_checkout.rst
+   * - place 19
+     - database 13's global placement through the resize step with each input buffer moved to its pin, then the tree and the main global route
+     - -19.8 (placement repair; database 13 -50.2), -106.7 (global route before repair; database 13 -116.8)
+     - -2.1 (placement), -54.8 (global route)
+     - -20.2 (global route, before hold repair)
+     - 141 tracks at the main global route
+     - not run
+     - not measured
+     - place_19_input_buffers.rst
