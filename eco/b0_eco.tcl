@@ -150,7 +150,11 @@ set ::env(MIN_CLK_ROUTING_LAYER) M4
 set ::env(MAX_ROUTING_LAYER) M7
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
+# The resizer skips a net that case analysis holds constant, so test_mode is freed for the slew repair,
+# as in A0's repair on the global route. ECO 04 left its inverter's net at 354 ps at SS.
+unset_case_analysis [get_ports test_mode]
 repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
 report_figures slew
 
 # repair_timing switches the estimate to the global router on a routed block, where repair_design then

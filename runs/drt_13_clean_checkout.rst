@@ -6,7 +6,12 @@ with `build/` linked to an empty folder. It carries what database 12
 did not: the output FIFO's spare register select (commit 0c88fa0), the
 routability rounds stopped at 1.30 (commit 728bba0) and the repair of
 the raw reset inputs in shift. The flow took 2 h 23 min from synthesis
-to GDS, and the sign-off steps followed in the order of the Makefile.
+to GDS, and the sign-off steps 2 h 7 min more (4 h 30 min in all). Of
+its 19 steps 13 passed; A0's and B0's sign-off runs, `make
+check-floorplan`, `make check-clock-tree` on both revisions and `make
+b0-gap` failed, as below. The B0 ECO on this database is ECO 04
+(`eco_04_b0_on_database_13.rst`). `make handoff` then built the views
+of both revisions in the same checkout.
 
 Flow
 ----

@@ -603,3 +603,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - place_19_input_buffers.rst
+   * - eco 04
+     - the B0 ECO on routed database 13 inside its `make signoff`: repair, route, a whole B0 sign-off run with `--record` and B0's own checks
+     - -194.7 (sign-off, SS)
+     - -122.4 (sign-off, SS)
+     - -3.7 (sign-off, SS, 10 ps uncertainty); -1.7 at FF
+     - none (route of the data nets)
+     - none after pass 5; LVS clean, DRC passed
+     - 3,599 cells added or resized
+     - eco_04_b0_on_database_13.rst

@@ -3,35 +3,35 @@ prw,bench_first_word_cycles,16
 prw,bench_first_word_cycles_behind_commands,18
 prw,bench_first_word_cycles_past_byte_127,19
 prw,bench_mpps,206.5
-prw,cell_area_um2,20333.1
+prw,cell_area_um2,20889.6
 prw,core_area_um2,77807.4
 prw,die_area_um2,80304.9
 prw,excepted_endpoints,632
 prw,exceptions,10
-prw,hold_slack_ns,-0.027937
+prw,hold_slack_ns,-0.007618
 prw,max_delays_ns,15
 prw,period_ns,1
-prw,power_mw,245.714
-prw,setup_slack_ns,-0.152557
-prw,synth_cells,122042
-prw,timed_endpoints,85678
-prw,wire_length_um,2.16415e+06
+prw,power_mw,247.788
+prw,setup_slack_ns,-0.127852
+prw,synth_cells,121571
+prw,timed_endpoints,86102
+prw,wire_length_um,2.05029e+06
 prw_b0,bench_first_word_cycles,16
 prw_b0,bench_first_word_cycles_behind_commands,18
 prw_b0,bench_first_word_cycles_past_byte_127,19
 prw_b0,bench_mpps,206.5
-prw_b0,cell_area_um2,21114.3
+prw_b0,cell_area_um2,21161
 prw_b0,core_area_um2,77807.4
 prw_b0,die_area_um2,80304.9
-prw_b0,eco_cells,10160
-prw_b0,eco_moved_margin,-688.14
+prw_b0,eco_cells,3599
+prw_b0,eco_moved_margin,-1189.87
 prw_b0,excepted_endpoints,632
 prw_b0,exceptions,10
-prw_b0,hold_slack_ns,-0.014443
+prw_b0,hold_slack_ns,-0.00368
 prw_b0,max_delays_ns,15
 prw_b0,period_ns,1
-prw_b0,power_mw,247.731
-prw_b0,setup_slack_ns,-0.307102
-prw_b0,synth_cells,149914
-prw_b0,timed_endpoints,85678
-prw_b0,wire_length_um,2.19847e+06
+prw_b0,power_mw,248.325
+prw_b0,setup_slack_ns,-0.194728
+prw_b0,synth_cells,153487
+prw_b0,timed_endpoints,86102
+prw_b0,wire_length_um,2.04235e+06
