@@ -10,8 +10,9 @@ to GDS, and the sign-off steps 2 h 7 min more (4 h 30 min in all). Of
 its 19 steps 13 passed; A0's and B0's sign-off runs, `make
 check-floorplan`, `make check-clock-tree` on both revisions and `make
 b0-gap` failed, as below. The B0 ECO on this database is ECO 04
-(`eco_04_b0_on_database_13.rst`). `make handoff` then built the views
-of both revisions in the same checkout.
+(`eco_04_b0_on_database_13.rst`). `make handoff-a0` and `make
+handoff-b0` then built the views of both revisions in the same checkout
+(559 and 561 s), and each view was read back by the tool that uses it.
 
 Flow
 ----

@@ -108,8 +108,9 @@ The project's own checks on B0's extraction: SLVT 6.02% of cells and
 hold cells 2.71% of the cell area pass, the scan shift simulation passes
 16 of 16 chains, clock slew passes (63.9 ps at SS), and the clock tree
 (flop skew 86.3 ps at SS and 55.7 ps at FF, 20 of 24 macros outside
-their window) fails as on A0. `make handoff-b0` built B0's views from
-that extraction (see below).
+their window) fails as on A0. `make handoff-b0` then built B0's views
+from that extraction in 561 s, and each was read back (LEF, Liberty at
+SS, TT and FF, netlist, SPEF, SDC of both modes, GDS).
 
 Diagnosis
 ---------

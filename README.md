@@ -11,121 +11,107 @@ output-FIFO macros). Two revisions are planned: A0 as built, and B0, an
 ECO on A0's routed database for 10 ps of hold uncertainty and a 100 ps
 transition limit.
 
-![routed database 12](doc/route.png)
+![routed database 13](doc/route.png)
 
-The design is **not signed off**. Release 1.0 is the result of `make
-signoff NUM_CORES=8` run once on a clean checkout of commit de9e888
-(`runs/drt_08_clean_checkout.rst`): A0 is routed database 08, built by
-the flow of `make final` with the RTL of commit 61583e4, and B0 is the
-B0 ECO on it (ECO 03). Every figure below comes from that run unless it
-names another. The GDS, netlist, abstract, timing models, SPEF and SDC
-of both revisions are built by `make handoff` and read back. The
-function targets are met, the outline is frozen, and the static drop
-passes (2.90% on VDD and 2.56% on VSS, against 3%).
+The design is **not signed off**. The latest `make signoff NUM_CORES=8`
+ran on a clean checkout of commit 0b36558
+(`runs/drt_13_clean_checkout.rst`): A0 is routed database 13, and B0 is
+the B0 ECO on it (ECO 04). Every figure below comes from that run
+unless it names another. The function targets are met, the outline is
+frozen, and the static drop passes (2.32% on VDD and 2.39% on VSS,
+against 3%).
 
-A0's whole `signoff run` (SIGNOFF OPEN: every miss is listed, none is
-signed off) misses setup at SS by 152.6 ps, hold by 27.9 ps at SS (20
-endpoints) and 26.6 ps at FF (554 endpoints), data slew at 1,878 pins
-and port-register skew by 21.6 ps, and six routing markers at one spot
-beside a payload macro, under a power strap pair, leave three shorts for
-LVS and eight DRC markers. Routed database 06, built by the same flow
-before, had nearly the same worst slacks (-154.4 and -26.3 ps,
-`runs/drt_06_closure.rst`) but not the same layout: the flow does not
-repeat exactly, since global placement's timing-driven pass differs
-between runs. The routed timing ECO, tried on database 06, met its
-margins on its estimate but ended worse once its nets were routed again
-(`runs/drt_07_route_eco.rst`), and a step that moves cells away from the
-power strap pair turned six markers into 184
-(`runs/fix_01_router_markers.rst`); neither is part of the flow.
+A0's whole `signoff run` passes equivalence, the bench and the
+gate-level bench, crossings, LVS, DRC on its sampled windows, the
+routing check (no router marker), the clocks check with port-register
+skew (49.5 ps), the grid and the drop. It misses setup at SS by
+127.9 ps on 1,879 endpoints, led by the packet-buffer return into the
+staging write-data registers, hold at FF by 7.6 ps on 52 scan inputs,
+and data slew on 157 pins (worst 375.2 ps, on a `test_mode` net that
+the slew repair skipped as a constant). Its verdict reads SIGNOFF FAIL
+only because the pending row for database 12's router marker found
+nothing left to list; the row is removed. The project's own checks miss
+the flop skew and the macro clock windows, utilization on the routed
+database (60.1% against the check's 60%) and the B0 gap (2,717 cells
+against about 2,000).
 
-B0's whole `signoff run` (SIGNOFF OPEN, not signed off) passes
-equivalence with A0's netlist, every frozen item, the bench, the
-gate-level bench, crossings, the grid and the drop. Its repair met hold
-on its estimate, but it took 10,160 cells against the cap of 3,000, and
-routing its data nets again left setup at -307.1 ps, hold at -3.0 ps
-(func) and -14.4 ps (shift), 3,747 data pins over 100 ps and four
-routing markers at A0's spot (`runs/eco_03_b0_on_database_08.rst`).
-`signoff/pending` lists every open item with its figure and cause, and
-Listed misses below names each one.
+B0's whole `signoff run` passes equivalence with A0's netlist, every
+frozen item, the bench and the gate-level bench, coverage and mutants,
+LVS, DRC, the routing check (no marker), the grid and the drop. Its
+repair took 3,599 cells against the cap of 3,000 (345 moved, within
+1%), and routing its data nets again left setup at -194.7 ps at SS,
+hold at -3.7 ps at SS on one endpoint and -1.7 ps at FF on eight, 1,152
+data pins over 100 ps and port-register skew at 50.6 ps
+(`runs/eco_04_b0_on_database_13.rst`). Like A0's, its verdict reads
+SIGNOFF FAIL only on pending rows whose misses are gone (ECO 03's
+shorts and markers), and those rows are removed. `signoff/pending`
+lists every open item with its figure and cause, and Listed misses
+below names each one. The GDS, netlist, abstract, timing models, SPEF
+and SDC of both revisions were built by `make handoff` in the same
+checkout and read back.
 
-## Runs after the release
+Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
+ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous such run.
+Database 13 misses less than database 08 on every A0 figure of the
+table below, and ECO 04 less than ECO 03 on every B0 figure.
 
-Routed database 09 (`runs/drt_09_global_route_repair.rst`) was built
-after the release, from database 08's floorplan, by the flow of commit
-aa752c9. It repairs slew to 100 ps, setup, and hold with a 10 ps margin
-on the global route's parasitics, splits slow clock nets and trims the
-macro clock chains there, and keeps the wrapper registers off the M5
-power straps. Only sign-off's parasitics, slack, clocks and electrical
-checks were run on it (`signoff run --only`, so no sign-off), with the
-project's own checks on that extraction; its routing, DRC and LVS were
-not checked, since the router left 445 markers.
+## Runs since the release
 
-| Figure | Database 08 (release 1.0) | Database 09 | Database 12 |
+| Figure | Database 08 (release 1.0) | Database 12 | Database 13 |
 |---|---|---|---|
-| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -82.9 ps, 1,969 endpoints, TNS -43.4 ns | -57.5 ps, 733 endpoints, TNS -9.9 ns |
-| Output setup at SS | met | -49.6 ps at `pb_rsp_credit` (2 endpoints) | met (`pb_rsp_credit` +93.0 ps) |
-| Hold WNS at FF, func | -26.6 ps, 554 endpoints | -2.2 ps, 8 endpoints | -4.2 ps, 16 endpoints (`cmd_data` inputs) |
-| Hold WNS, shift | -27.9 ps at SS, 21 endpoints | -25.6 ps at SS, 2 endpoints (`core_rst_n` into the reset synchronizer) | -4.2 ps at FF, 16 endpoints (the same as func); the reset inputs met |
-| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 54, worst 273.2 ps | 98, worst 448.8 ps (a `test_mode` net) |
-| Clock slew at every tree pin | 114.5 ps at SS, 18 pins | 86.7 ps at SS, 2 pins (macro chain buffers); 78.5 ps at TT and 75.8 ps at FF | 58.0 ps at SS, 55.2 ps at TT, 55.5 ps at FF, no pin over 80 ps |
-| Port-register skew | 71.6 ps at SS, 102 of 5,710 registers | 56.4 ps at SS, 32 of 5,710 registers; TT and FF within 50 ps | within 50 ps at every corner (clocks check passed) |
-| Flop skew at SS / FF | 124.5 / 92.7 ps | 100.3 / 70.6 ps | 84.8 / 57.9 ps |
-| Macros inside their clock window at FF | 1 of 24 | 8 of 24 | 13 of 24 |
-| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.38%, 3.13% | 6.04%, 2.41% |
-| B0 gap | 12,692 cells predicted | 8,046 cells predicted (5,407 hold endpoints, 2,639 data nets) | 9,577 cells predicted (7,166 hold endpoints, 2,411 data nets); 2,512 (101 hold endpoints) by the corrected report |
-| B0 repair on its estimate, before its route | 10,160 cells | 3,082 cells (2,512 slew buffers, 479 resized, 91 hold buffers) | 3,389 cells (2,753 slew buffers, 498 resized, 138 hold buffers) |
-| Router markers after 16 passes | 6, under the M5 strap pair beside payload macro 2 | 445, in front of the staging column; none at the strap pair | 1, an M2 spacing at a pin of staging bank 1 half 0 |
-| LVS and DRC | 3 shorts, 8 DRC markers | not run | LVS clean; DRC passed (166 of 828 windows) |
-| Global route overflow before detailed routing | 869 tracks | 874 tracks | 34 tracks |
+| Built by | `make signoff`, clean checkout of de9e888 | the flow stage by stage, from global route 12b | `make signoff`, clean checkout of 0b36558 |
+| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -57.5 ps, 733 endpoints, TNS -9.9 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns |
+| Hold WNS at FF | -26.6 ps, 554 endpoints | -4.2 ps, 16 endpoints | -7.6 ps, 52 endpoints (both modes) |
+| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 98, worst 448.8 ps | 157, worst 375.2 ps |
+| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 58.0 ps | 67.4 ps (60.4 at TT, 58.5 at FF) |
+| Port-register skew | 71.6 ps at SS | within 50 ps | 49.5 ps |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 84.8 / 57.9 ps | 88.1 / 58.1 ps |
+| Macros inside their clock window at FF | 1 of 24 | 13 of 24 | 5 of 24 |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.04%, 2.41% | 6.14%, 2.59% |
+| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,512 cells | 2,717 cells (234 hold endpoints, 2,483 data nets) |
+| Global route overflow before detailed routing | 869 tracks | 34 tracks | 106 tracks |
+| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | 1; clean; passed | none; clean; passed |
 
-The B0 ECO's repair on database 09 ran to its own estimate only
-(`make b0-repair`); its route and sign-off were not run. Database 09 is
-not the release: its markers leave it worse than database 08 for
-routing, DRC and LVS, and the next run routes the repaired nets with the
-congestion of the rest and keeps four register columns in each strip.
+Between the release and database 12 the repair moved to the global
+route's parasitics (database 09, `runs/drt_09_global_route_repair.rst`),
+synthesis kept every select copy of the rotators and the packer, and
+the channel widths were set from the logic that each channel holds, so
+that the packer ring and both lanes sit beside the staging pins and the
+main global route fell from 966 to 27 overflowing tracks
+(`runs/grt_12_channel_shares.rst`). Database 10 was stopped at global
+route with 3,437 overflowing tracks (`runs/grt_10_database_10.rst`).
+Database 12 was built stage by stage and its B0 ECO ran to the repair's
+estimate only.
 
-Database 10 (`runs/grt_10_database_10.rst`), meant as the third
-attempt at the markers, widened the wrapper strips to four register
-columns clear of the straps and routed every net again after the
-repair. It was stopped at global route and not routed in detail: the
-route overflowed by 3,437 tracks, almost all over the north half of
-the staging column, and setup read -170.9 ps on the routes after the
-repair, which had reached -78.5 ps on the old guides. On databases 09
-and 10 alike the placer put most of the packer ring and about a third
-of the lane registers east of the staging column, so the lane-to-packer
-nets cross it on M6, the only horizontal layer over a macro. Holding
-the packet-buffer pins over C2 made the overflow worse (4,400 tracks).
+Database 13 is the same flow from a clean checkout, with the output
+FIFO's one-gate spare select and the routability rounds stopped at an
+estimate of 1.30. Its main global route read -116.9 ps before repair
+where database 12's read -75.7 ps, and the run does not show which of
+the two changes moved it.
 
-After database 10 the rotator and the packer were changed so that
-synthesis keeps every select copy (48 shift-select copies per lane
-where 6 were kept). Its flow has been run to the main global route
-only (global route 11): placement converged, the route left 966
-overflowing tracks with setup at -183.8 ps before repair, and the
-packer ring still lay east of the staging column.
+Three changes were made after database 13 and judged at placement or
+global route on its databases; none is routed yet:
 
-Routed database 12 (`runs/drt_12_database_12.rst`) is the third attempt
-at the markers, on that netlist. The channel widths now follow the
-logic that each channel holds, C2 taking 56% of the free width, so the
-packer ring and both lanes sit beside the staging pins and the main
-global route leaves 27 overflowing tracks
-(`runs/grt_12_channel_shares.rst`). The repair on the global route
-ends with a full route of every net, which kept its gains (-38.3 ps),
-and it now also repairs the raw reset inputs' hold as shift times it.
-The router left one marker. A whole `signoff run` on the database
-passes LVS, DRC on its sampled windows, the clocks check with port
-skew, the grid, the drop and gatesim, and `make check-clock-slew`
-passes at every corner; slack, electrical and rtl stay open. It was
-built stage by stage from global route 12b, not by `make signoff` from
-a clean checkout, and its B0 ECO ran to the repair's own estimate only.
+- The slew repair frees `test_mode`, which the resizer skipped as a
+  constant net (`runs/grt_13_repair_margins.rst`).
+- Data nets are repaired to 90 ps at SS, not 99 ps, since routing took
+  1,000 nets of database 12 from 90 to 99 ps over 100 ps. On database
+  13's tree this cut the nets over 90 ps on the global route from 3,309
+  to 1,069, for 11 ps of setup and 4.5 ps of hold there (global route
+  13).
+- Each input port's buffer is placed at its pin before the repair at
+  placement, which took database 13's placement repair from -50.2 to
+  -19.8 ps (`runs/place_19_input_buffers.rst`).
 
 ## Targets and results
 
 All figures come from the clean-checkout `make signoff` of commit
-de9e888: A0's from the whole `signoff run` on routed database 08 and
+0b36558: A0's from the whole `signoff run` on routed database 13 and
 the project's own checks on its extraction
-(`runs/drt_08_clean_checkout.rst`), B0's from the whole `signoff run` of
-`signoff/prw_b0.toml` on ECO 03 and the same checks on B0's extraction
-(`runs/eco_03_b0_on_database_08.rst`).
+(`runs/drt_13_clean_checkout.rst`), B0's from the whole `signoff run` of
+`signoff/prw_b0.toml` on ECO 04 and the same checks on B0's extraction
+(`runs/eco_04_b0_on_database_13.rst`). The B0 gap is read by the
+report of commit 50acedc on the same extraction.
 
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
@@ -134,43 +120,43 @@ the project's own checks on its extraction
 | Latency right behind the commands | reported | 18 cycles | same RTL | outside the target |
 | Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
 | Testbench runs | all pass | 16 of 16 items | 16 of 16 items | met |
-| Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL, passed | met |
-| Mutants caught | 85% and 70% (control) | 30 of 30 and 18 of 20 | same RTL, passed | met |
-| Synthesized cells | 150,000 at most | 122,042 | same netlist | met |
-| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 149,914 with taps (routed database 08) | 8,563 added by the ECO | planned size corrected |
-| Global placement | converged | finished at iteration 1,432 | frozen | met |
-| Setup WNS at placement | -50 ps or better | -7.8 ps, 87 endpoints (TNS -0.2 ns) | frozen | met |
-| Setup WNS, routed, SS | 0 ps or better | -152.6 ps, 3,191 endpoints (TNS -114.5 ns) | -307.1 ps, 4,359 endpoints (TNS -297.4 ns); -44.3 ps at TT, 1 endpoint | missed |
-| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -26.6 ps at FF, 554 endpoints; -27.9 ps at SS, 20 endpoints | -3.0 ps at FF, 19 endpoints (func); -14.4 ps at FF, 21 endpoints (shift) | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 340.1 ps at SS, 1,878 pins | 513.5 ps at SS, 3,747 pins over 100 ps | missed |
-| Clock slew at every tree pin | at most 80 ps | 114.5 ps at SS, 18 pins, leaf-buffer inputs on one trunk net | 123.0 ps at SS, 17 pins (frozen tree) | missed |
-| Register clock slew at TT | at most 60 ps | 32.7 ps | 33.3 ps | met |
-| Port-register skew | at most 50 ps | 71.6 ps at SS, 102 of 5,710 port registers | 76.4 ps at SS, 102 of 5,710 port registers (frozen tree) | missed |
-| Flop skew | about 50 ps planned | 124.5 ps at SS, 92.7 ps at FF | 130.7 ps at SS, 93.8 ps at FF | missed |
-| Macro clock lead at FF | 40 to 60 ps | 1 of 24 macros inside | 2 of 24 macros inside | missed |
-| SLVT share | at most 28% | 5.65% of cells | 5.29% of cells | met |
-| Hold-buffer area | under 10% | 2.60% (7,260 cells) | 3.08% (8,451 cells) | met |
-| Utilization | 56% | 59.4% routed (cells, taps and macros) | not measured | met |
+| Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL | met |
+| Mutants caught | 85% and 70% (control) | 100% and 90% | same RTL | met |
+| Synthesized cells | 150,000 at most | 121,571 | same netlist | met |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 153,487 without taps | 3,077 added by the ECO | planned size corrected |
+| Global placement | converged | finished at iteration 1,034 | frozen | met |
+| Setup WNS at placement | -50 ps or better | -50.2 ps, 737 endpoints (TNS -15.8 ns) | frozen | missed by 0.2 ps |
+| Setup WNS, routed, SS | 0 ps or better | -127.9 ps, 1,879 endpoints (TNS -74.2 ns); +11.7 ps at TT | -194.7 ps, 2,266 endpoints (TNS -122.4 ns); -32.8 ps at TT, 18 endpoints | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -7.6 ps at FF, 52 endpoints, both modes; -0.3 ps at SS and -1.3 ps at TT, 1 endpoint | -3.7 ps at SS, 1 endpoint; -1.7 ps at FF, 8 endpoints (both modes) | missed |
+| Data slew | at most 150 ps (B0 100 ps) | 375.2 ps at SS, 157 pins | 353.6 ps at SS, 1,152 pins over 100 ps | missed |
+| Clock slew at every tree pin | at most 80 ps | 67.4 ps at SS, 60.4 ps at TT, 58.5 ps at FF | 63.9 ps at SS (frozen tree) | met |
+| Register clock slew at TT | at most 60 ps | 26.4 ps | 25.5 ps | met |
+| Port-register skew | at most 50 ps | 49.5 ps (clocks check passed) | 50.6 ps at SS, 15 of 5,709 port registers (frozen tree) | A0 met, B0 missed |
+| Flop skew | about 50 ps planned | 88.1 ps at SS, 58.1 ps at FF | 86.3 ps at SS, 55.7 ps at FF (frozen tree) | missed |
+| Macro clock lead at FF | 40 to 60 ps | 5 of 24 macros inside | 4 of 24 macros inside (frozen tree) | missed |
+| SLVT share | at most 28% | 6.14% of cells | 6.02% of cells | met |
+| Hold-buffer area | under 10% | 2.59% (7,407 cells) | 2.71% (7,731 cells) | met |
+| Utilization | 56% | 60.1% routed (cells, taps and macros), over the check's 60% | not measured | missed |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
-| Scan | 15 core chains within 1%, one ring chain | 1222 to 1223 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
-| Global route overflow | none | 869 tracks after five rounds | 338 tracks at the ECO's route | missed |
-| Detailed routing | no violation | 6 router markers after 16 passes, at one spot; 7 in the routing check | 4 markers after 16 passes, at A0's spot | missed |
-| DRC | no class beyond a stock block's | 8 markers of M4.AUX.3 and M4.S.1 at that spot | 8 markers of M4.AUX.3 and M4.S.1 at the same spot | missed |
-| LVS | no open or short | 3 shorts at that spot | 2 shorts at the same spot | missed |
-| Static IR drop | at most 3% per rail | 2.90% on VDD and 2.56% on VSS | 2.89% on VDD and 2.53% on VSS (worst cell in the run's voltage files) | met |
-| Power (sign-off workload, TT) | none set | 245.7 mW (173.7 mW in the cells and macro views, 72 mW added for the macros) | 247.7 mW | measured |
-| B0 gap | about 2,000 cells | 12,692 cells predicted | 10,160 added or resized | missed |
-| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 10,160, and 811 moved against 1,600 | missed (cells), met (moved) |
+| Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
+| Global route overflow | none | 131 tracks at the main route, 106 after the repair | none at the ECO's route | missed |
+| Detailed routing | no violation | none after pass 6; routing check passed | none after pass 5; routing check passed | met |
+| DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows) | met |
+| LVS | no open or short | clean | clean | met |
+| Static IR drop | at most 3% per rail | 2.32% on VDD and 2.39% on VSS | 2.34% on VDD and 2.38% on VSS | met |
+| Power (sign-off workload, TT) | none set | 247.8 mW (140.9 mW of it in the macros) | 248.3 mW | measured |
+| B0 gap | about 2,000 cells | 2,717 cells predicted (234 hold endpoints, 2,483 data nets) | 3,599 added or resized | missed |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 3,599 (3,077 added, 522 resized), and 345 moved against 1,640 | missed (cells), met (moved) |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 1,094 s (18 min) on commit 8f7cc01 on this
-machine, with 6 cores, beside the routing check of a sign-off run,
-within the 20 minutes aimed at. Its global placement took 574 s of
-that: it converges and stops its routability rounds at the flow's
+CI (`make ci`) passed in 786 s (13 min) on commit f7a4b50 on this
+machine, with 6 cores, beside a sign-off run on 4 threads and a flow
+run on 4, within the 20 minutes aimed at. Its global placement took
+482 s of that: it converges and stops its routability rounds at the flow's
 congestion target (`runs/grt_12_channel_shares.rst`), and the early
 sign-off run and the scan shift simulation run beside it on the first
-placement pass. On commit d45e7c2, beside two flow runs, CI took
-1,337 s, and on commit 1418fc0, alone, 1,570 s.
+placement pass. On commit 8f7cc01 CI took 1,094 s, and on commit
+1418fc0, before those changes, 1,570 s.
 
 Known weaknesses:
 
@@ -194,7 +180,7 @@ Known weaknesses:
   cycles as planned and 19 right behind its commands
   (`bench_first_word_cycles_past_byte_127`). Both are outside the
   target and have figures of their own.
-- The `rtl` check of sign-off reads about 10,400 registers as different
+- The `rtl` check of sign-off reads about 10,000 registers as different
   from the RTL. The cause is the check's pairing of registers that
   synthesis merged, which fails once the output FIFO shares the design
   with other logic (`runs/rtl_01_register_pairing.rst`). Every unit
@@ -222,16 +208,13 @@ Known weaknesses:
   thread count, the second timing-driven pass of global placement
   inserted 19,013 buffers for database 08 and 19,020 for database 06,
   and the layouts differ from there (`runs/drt_08_clean_checkout.rst`).
-- The router leaves markers under a core M5 power strap pair beside
-  payload macro 2, where two columns of wrapper registers stand at the
-  macro's pin edge (eleven on database 06, six on database 08). The
-  step that moves those cells out on the routed database (`make
-  route-fix`) left 184 markers among the moved cells on database 08.
-  Keeping the wrapper registers off the straps at placement cleared
-  that spot on database 09, but 439 markers appeared in front of the
-  staging column, where a strap pair left three register columns in
-  each strip. The strips hold four columns since database 10, which
-  was not routed, so that cause is not yet tested.
+- The router left markers under a core M5 power strap pair beside
+  payload macro 2 on databases 06 and 08, and 445 in front of the
+  staging column on database 09. Wider wrapper strips and channel
+  widths set from the logic cleared them: database 12 left one marker
+  and database 13 none. The step that moves cells out at a marker
+  (`make route-fix`) left 184 markers on database 08 and is not part of
+  the flow.
 - The repair on the global route runs in a session of its own, since
   after the macro trim's edits `repair_design` stopped on EST-0104 in
   the same session. It judges nets by the guides read from the
@@ -239,17 +222,18 @@ Known weaknesses:
   the repaired nets on an empty grid; database 10 routed every net
   again, and setup fell from -78.5 ps on the repair's estimate to
   -170.9 ps on the new routes.
-- Global placement diverges after its second timing-driven pass and
-  goes back to a snapshot at about 21.5% overflow (databases 09 and
-  10), so the placement of the units around the staging column is left
-  to where the snapshot falls. Moving that pass to 35% overflow or
-  keeping both passes virtual converged but left the repair at
-  placement at -86.4 ps and -1,400.1 ps (`runs/place_18_timing_passes.rst`). On the RTL that keeps every select copy it converged
-  (iteration 1,388, CI on commit 140a6a9), which one netlist does not
-  show to be a cure.
-- The placer fills C1, C2 and C3 to about 40% each, and C2 cannot hold
-  every unit that the floorplan gives it at that density, so most of
-  the packer ring lies east of the staging column (database 10).
+- Global placement diverged after its second timing-driven pass and
+  went back to a snapshot at about 21.5% overflow on databases 09 and
+  10. On the RTL that keeps every select copy it converged (iteration
+  1,034 on database 13), which two netlists do not show to be a cure.
+- Databases 12 and 13 share the floorplan and the flow but for the
+  output FIFO's spare select and the end of the routability rounds, yet
+  their main global routes read -75.7 and -116.9 ps before repair. The
+  runs do not separate the two changes from the flow's own variation.
+- Until commit 50acedc the B0 gap report counted every hold endpoint
+  within 10 ps of failing with B0's uncertainty, which put 6,256 on
+  database 13 where 234 fail. The figures of databases 08 and 09 in the
+  run records are from the old report.
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
@@ -257,38 +241,35 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure. A0's rows give routed
-database 12, the best A0 so far; release 1.0 (database 08) misses more,
-as the table above shows. B0's rows give ECO 03 on database 08, since
-no B0 has been routed on database 12.
+Each row of `signoff/pending`, with its figure, from database 13 and
+ECO 04.
 
-- `prw:slack`: setup -57.5 ps at SS (733 endpoints), hold -4.2 ps at
-  FF (16 endpoints), after five attempts (databases 05, 06 and 08, the
-  routed ECO of detailed route 07, database 09 and database 12).
-- `prw:electrical`: 98 data pins over 150 ps at SS, worst 448.8 ps on a
-  `test_mode` net.
-- `prw:routing`: one router marker at a staging pin, after three
-  attempts (the route fix step, database 09, database 12).
-- `prw:rtl` (a fault of the check): 10,041 of 19,011 registers read as
+- `prw:slack`: setup -127.9 ps at SS (1,879 endpoints), hold -7.6 ps at
+  FF (52 endpoints), after six attempts (databases 05, 06 and 08, the
+  routed ECO of detailed route 07, databases 09, 12 and 13).
+- `prw:electrical`: 157 data pins over 150 ps at SS, worst 375.2 ps on
+  the `test_mode` net.
+- `prw:rtl` (a fault of the check): 10,022 of 19,012 registers read as
   different from the RTL.
 - `placed_cells`: the planned size corrected to about 125,000
   synthesized cells against the requirements' 50,000.
-- `clock_tree`: flop skew 84.8 ps at SS, 11 of 24 macros outside their
+- `clock_tree`: flop skew 88.1 ps at SS, 19 of 24 macros outside their
   window at FF.
-- `b0_gap`: 2,512 cells predicted against about 2,000 (101 hold
-  endpoints, 2,411 data nets), with the hold threshold corrected after
-  database 12.
+- `b0_gap`: 2,717 cells predicted against about 2,000 (234 hold
+  endpoints, 2,483 data nets).
+- `check_floorplan`: 60.1% utilization on the routed database against
+  the check's 60%.
 - `macro_power`: the locked macro power is added to the views' own 2.8
-  mW per macro (245.7 mW in all).
-- `prw_b0:slack`: setup -307.1 ps at SS (4,359 endpoints), hold -3.0 ps
-  at FF in func and -14.4 ps in shift.
-- `prw_b0:electrical`: 3,747 data pins over 100 ps at SS, worst
-  513.5 ps.
-- `prw_b0:lvs`, `prw_b0:drc`: 2 shorts and 8 DRC markers.
-- `prw_b0:clocks`: port-register skew 76.4 ps at SS on the frozen tree.
-- `prw_b0:routing`: 4 router markers, 3 of them shorts, at A0's spot.
-- `prw_b0:goals:eco_cells`: 10,160 cells added or resized against 3,000.
+  mW per macro (247.8 mW in all).
+- `prw_b0:slack`: setup -194.7 ps at SS (2,266 endpoints), hold -3.7 ps
+  at SS (1 endpoint) and -1.7 ps at FF (8 endpoints).
+- `prw_b0:electrical`: 1,152 data pins over 100 ps at SS, worst
+  353.6 ps on the `test_mode` net.
+- `prw_b0:clocks`: port-register skew 50.6 ps at SS on the frozen tree.
+- `prw_b0:goals:eco_cells`: 3,599 cells added or resized against 3,000.
 - `prw_b0:rtl` (a fault of the check): as on A0.
+- `b0_clock_tree`: flop skew 86.3 ps at SS, 20 of 24 macros outside
+  their window at FF, on A0's frozen tree.
 
 ## Using it
 
@@ -298,7 +279,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (18 minutes here on 6 cores on commit 8f7cc01, of which global placement took 10) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (13 minutes here on 6 cores on commit f7a4b50, of which global placement took 8) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
