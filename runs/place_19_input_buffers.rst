@@ -66,4 +66,37 @@ On that route the four staging write-data groups read -55.6 to
 head copy into lane 0's payload word (-106.8 ps) and lane 1's rotator
 start into its lane data (-99.0 ps) lead.
 
+The repair step on the global route (commit f7a4b50's, on 4 threads)
+then ran on it. Its slew repair took 6,097 nets at the 40% margin, and
+its setup repair ended well ahead of database 13's::
+
+       final |     286 |    1725 |      237 |     32 |   159 |    +0.0% |  -48.264 |    -6185.3 |   -18264.4 |    987 | u_stage.g_bank\[1\].g_h...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup repair on the global route
+     - Database 13 (34% slew margin)
+     - Placement 19 (40%)
+   * - WNS at its end
+     - -104.5 ps
+     - -48.3 ps
+   * - TNS
+     - -78.9 ns
+     - -18.3 ns
+   * - violating endpoints
+     - 2,013
+     - 987
+
+Its hold repair added 1,534 hold buffers (database 13: 663 endpoints
+found), and the full route after the repair read::
+
+   Total          8836324       3567997           40.38%             7 /  4 / 164
+   worst slack max -66.88
+   worst slack min 0.16
+   tns max -28294.47
+
+against -94.9 ps, -2.0 ps, -61.5 ns and 106 tracks on database 13. The
+overflow grew by 58 tracks with 3,643 more slew buffers.
+
 Not run: the detailed route and sign-off of placement 19.

@@ -595,11 +595,11 @@ its record gives at FF. TNS is in ns.
      - 20,890
      - drt_13_clean_checkout.rst
    * - place 19
-     - database 13's global placement through the resize step with each input buffer moved to its pin, then the tree and the main global route
-     - -19.8 (placement repair; database 13 -50.2), -106.7 (global route before repair; database 13 -116.8)
-     - -2.1 (placement), -54.8 (global route)
-     - -20.2 (global route, before hold repair)
-     - 141 tracks at the main global route
+     - database 13's global placement through the resize step with each input buffer moved to its pin, then the tree, the main global route and the repair on it (40% slew margin)
+     - -19.8 (placement repair; database 13 -50.2), -66.9 (global route after repair; database 13 -94.9)
+     - -2.1 (placement), -28.3 (global route after repair)
+     - +0.2 (global route after repair; database 13 -2.0)
+     - 141 tracks at the main global route, 164 after the repair
      - not run
      - not measured
      - place_19_input_buffers.rst

@@ -100,8 +100,12 @@ global route on its databases; none is routed yet:
   to 1,069, for 11 ps of setup and 4.5 ps of hold there (global route
   13).
 - Each input port's buffer is placed at its pin before the repair at
-  placement, which took database 13's placement repair from -50.2 to
-  -19.8 ps (`runs/place_19_input_buffers.rst`).
+  placement. On database 13's global placement, and with the two
+  changes above, the placement repair ended at -19.8 ps instead of
+  -50.2 ps, and the full route after the repair on the global route
+  read -66.9 ps of setup and +0.2 ps of hold instead of -94.9 and
+  -2.0 ps, with 164 overflowing tracks instead of 106
+  (`runs/place_19_input_buffers.rst`).
 
 ## Targets and results
 
