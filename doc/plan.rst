@@ -536,10 +536,11 @@ The latency of the Pipeline section depends on when head words reach
 the staging macro outputs. With the packet buffer at its fastest, beat
 `w` is at the pins in cycle `3 + w`. It goes from the pins straight into
 the staging wrapper's input registers in that cycle (into the skid
-buffer only when a read holds that bank), so head word `w` can be read
-in cycle `4 + w` and serves segments issued from cycle `5 + w`. The
-payload reads of the context's words issue in cycle 3, the first cycle
-in which the planner holds the commit.
+buffer only when a read holds that bank or a waiting skid entry is
+written to it), so head word `w` can be read in cycle `4 + w` and
+serves segments issued from cycle `5 + w`. The payload reads of the
+context's words issue in cycle 3, the first cycle in which the planner
+holds the commit.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +625,7 @@ PRW integration (Port budgets). Gate levels are counted at about
    * - `pb_*` inputs
      - north
      - 420 ps
-     - the beat into the staging wrapper registers over up to 180 um (bank decode, read-wins mux, clock-gate enable) and into the skid buffer, `pb_req_credit` into the credit counter, about 15 levels
+     - the beat into the staging wrapper registers over up to 180 um (bank decode into the write enable, data into the write-data mux, whose select is a register) and into the skid buffer, `pb_req_credit` into the credit counter, about 15 levels
    * - `pb_*` outputs
      - north
      - 420 ps

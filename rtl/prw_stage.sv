@@ -63,9 +63,10 @@ module prw_stage (
   assign credit_next = credit_q + 6'(pb_req_credit) - 6'(stage_alloc);
 
   // RETURN PATH
-  // The wide muxes into the wrappers and skid entries are steered by the pins and registers only,
-  // because the read enables arrive late. A beat on the pins goes to its bank's wrapper, which
-  // drops it when a read holds the bank, and in that cycle a skid entry catches the beat.
+  // The wide muxes into the wrappers are steered by registers only, because the return pins arrive
+  // late and would have to fan out to every data bit. A skid entry that drains goes ahead of the pins,
+  // and a beat on the pins goes to its bank's wrapper otherwise. When the drain or a read holds the
+  // bank, a skid entry catches the beat.
   logic [SKID-1:0]         skid_valid_q;
   logic [SKID-1:0][4:0]    skid_tag_q;
   logic [SKID-1:0][1:0]    skid_beat_q;
@@ -109,13 +110,13 @@ module prw_stage (
   assign offer[0] = offer_q[0] ? {skid_tag_q[1], skid_beat_q[1], skid_data_q[1]} : {skid_tag_q[0], skid_beat_q[0], skid_data_q[0]};
   assign offer[1] = offer_q[1] ? {skid_tag_q[3], skid_beat_q[3], skid_data_q[3]} : {skid_tag_q[2], skid_beat_q[2], skid_data_q[2]};
 
-  // A bank only takes beats whose bit 0 is its own number, and the pins go first.
+  // A bank only takes beats whose bit 0 is its own number, and the skid goes first.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       drain[b] = offer[drain_pair_q[b]];
       wr_en[b] = pin_beat[b] | drain_valid_q[b];
-      wr_addr[b] = pin_beat[b] ? {pb_rsp_tag, pb_rsp_beat[1]} : {drain[b][518:514], drain[b][513]};
-      wr_data[b] = pin_beat[b] ? pb_rsp_data : drain[b][511:0];
+      wr_addr[b] = drain_valid_q[b] ? {drain[b][518:514], drain[b][513]} : {pb_rsp_tag, pb_rsp_beat[1]};
+      wr_data[b] = drain_valid_q[b] ? drain[b][511:0] : pb_rsp_data;
     end
   end
 
@@ -156,14 +157,14 @@ module prw_stage (
 
   always_comb begin
     for (int e = 0; e < SKID; e++) begin
-      drain_candidate[e] = (drain_valid_q[0] & ~pin_beat[0] & (drain_pair_q[0] == e[1]) & (offer_q[e[1]] == e[0])) |
-                           (drain_valid_q[1] & ~pin_beat[1] & (drain_pair_q[1] == e[1]) & (offer_q[e[1]] == e[0]));
+      drain_candidate[e] = (drain_valid_q[0] & (drain_pair_q[0] == e[1]) & (offer_q[e[1]] == e[0])) |
+                           (drain_valid_q[1] & (drain_pair_q[1] == e[1]) & (offer_q[e[1]] == e[0]));
     end
     for (int r = 0; r < 4; r++) begin
       logic [1:0] read;
       read = 2'(r);
       for (int e = 0; e < SKID; e++) begin
-        valid_after[r][e] = (load_candidate[e] & read[pb_rsp_beat[0]]) |
+        valid_after[r][e] = (load_candidate[e] & (read[pb_rsp_beat[0]] | drain_valid_q[pb_rsp_beat[0]])) |
                             (skid_valid_q[e] & ~(drain_candidate[e] & ~read[skid_beat_q[e][0]]));
       end
       offers_after[r] = plan_offers(valid_after[r], skid_bank_next);

@@ -612,3 +612,12 @@ its record gives at FF. TNS is in ns.
      - none after pass 5; LVS clean, DRC passed
      - 3,599 cells added or resized
      - eco_04_b0_on_database_13.rst
+   * - grt 14
+     - the flow of commit 8bcbf2e on the RTL with the staging write-data select on a register, through the repair on the global route and its full route
+     - -112.0 (placement repair), -123.4 (main global route), -114.6 (after repair)
+     - -3.1 (placement), -17.5 (main global route), -3.9 (after repair)
+     - -4.6 (after repair)
+     - 22.3% at global placement (diverged), 230 tracks at the main global route, 359 after the repair
+     - not run
+     - not measured
+     - grt_14_staging_write_select.rst
