@@ -621,3 +621,21 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - grt_14_staging_write_select.rst
+   * - drt 14
+     - `make signoff NUM_CORES=8` from a clean checkout of commit 8bcbf2e: the flow to GDS, sign-off's extraction, a whole A0 sign-off run with `--record` and the project's own checks
+     - -83.6 (sign-off, SS)
+     - -34.7 (sign-off, SS)
+     - -3.6 (sign-off, FF, both modes)
+     - 146 tracks at the main global route, 164 after the repair
+     - none after pass 8; LVS clean, DRC passed
+     - 21,391
+     - drt_14_clean_checkout.rst
+   * - eco 05
+     - the B0 ECO on routed database 14 inside its `make signoff`: repair, route, a whole B0 sign-off run with `--record` and B0's own checks
+     - -160.2 (sign-off, SS)
+     - -43.9 (sign-off, SS)
+     - +0.6 (sign-off, 10 ps uncertainty, passed)
+     - none (route of the data nets)
+     - none after pass 5; LVS clean, DRC passed
+     - 1,706 cells added or resized
+     - eco_05_b0_on_database_14.rst

@@ -3,35 +3,35 @@ prw,bench_first_word_cycles,16
 prw,bench_first_word_cycles_behind_commands,18
 prw,bench_first_word_cycles_past_byte_127,19
 prw,bench_mpps,206.5
-prw,cell_area_um2,20889.6
+prw,cell_area_um2,21390.6
 prw,core_area_um2,77807.4
 prw,die_area_um2,80304.9
 prw,excepted_endpoints,632
 prw,exceptions,10
-prw,hold_slack_ns,-0.007618
+prw,hold_slack_ns,-0.003595
 prw,max_delays_ns,15
 prw,period_ns,1
-prw,power_mw,247.788
-prw,setup_slack_ns,-0.127852
+prw,power_mw,249.192
+prw,setup_slack_ns,-0.083599
 prw,synth_cells,121571
-prw,timed_endpoints,86102
-prw,wire_length_um,2.05029e+06
+prw,timed_endpoints,86062
+prw,wire_length_um,2.06606e+06
 prw_b0,bench_first_word_cycles,16
 prw_b0,bench_first_word_cycles_behind_commands,18
 prw_b0,bench_first_word_cycles_past_byte_127,19
 prw_b0,bench_mpps,206.5
-prw_b0,cell_area_um2,21161
+prw_b0,cell_area_um2,21525
 prw_b0,core_area_um2,77807.4
 prw_b0,die_area_um2,80304.9
-prw_b0,eco_cells,3599
-prw_b0,eco_moved_margin,-1189.87
+prw_b0,eco_cells,1706
+prw_b0,eco_moved_margin,-1465.6
 prw_b0,excepted_endpoints,632
 prw_b0,exceptions,10
-prw_b0,hold_slack_ns,-0.00368
+prw_b0,hold_slack_ns,0.000599
 prw_b0,max_delays_ns,15
 prw_b0,period_ns,1
-prw_b0,power_mw,248.325
-prw_b0,setup_slack_ns,-0.194728
-prw_b0,synth_cells,153487
-prw_b0,timed_endpoints,86102
-prw_b0,wire_length_um,2.04235e+06
+prw_b0,power_mw,249.351
+prw_b0,setup_slack_ns,-0.160215
+prw_b0,synth_cells,157960
+prw_b0,timed_endpoints,86062
+prw_b0,wire_length_um,2.05561e+06

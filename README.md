@@ -11,66 +11,69 @@ output-FIFO macros). Two revisions are planned: A0 as built, and B0, an
 ECO on A0's routed database for 10 ps of hold uncertainty and a 100 ps
 transition limit.
 
-![routed database 13](doc/route.png)
+![routed database 14](doc/route.png)
 
 The design is **not signed off**. The latest `make signoff NUM_CORES=8`
-ran on a clean checkout of commit 0b36558
-(`runs/drt_13_clean_checkout.rst`): A0 is routed database 13, and B0 is
-the B0 ECO on it (ECO 04). Every figure below comes from that run
+ran on a clean checkout of commit 8bcbf2e
+(`runs/drt_14_clean_checkout.rst`): A0 is routed database 14, and B0 is
+the B0 ECO on it (ECO 05). Every figure below comes from that run
 unless it names another. The function targets are met, the outline is
-frozen, and the static drop passes (2.32% on VDD and 2.39% on VSS,
+frozen, and the static drop passes (2.39% on VDD and 2.40% on VSS,
 against 3%).
 
 A0's whole `signoff run` passes equivalence, the bench and the
 gate-level bench, crossings, LVS, DRC on its sampled windows, the
 routing check (no router marker), the clocks check with port-register
-skew (49.5 ps), the grid and the drop. It misses setup at SS by
-127.9 ps on 1,879 endpoints, led by the packet-buffer return into the
-staging write-data registers, hold at FF by 7.6 ps on 52 scan inputs,
-and data slew on 157 pins (worst 375.2 ps, on a `test_mode` net that
-the slew repair skipped as a constant). Its verdict reads SIGNOFF FAIL
-only because the pending row for database 12's router marker found
-nothing left to list; the row is removed. The project's own checks miss
-the flop skew and the macro clock windows, utilization on the routed
-database (60.1% against the check's 60%) and the B0 gap (2,717 cells
-against about 2,000).
+skew (41.2 ps), the grid and the drop. It misses setup at SS by
+83.6 ps on 1,338 endpoints, led by three groups within a picosecond of
+each other (the packet-buffer return into the staging write-data
+registers, the sorter's cut order and the planner's head copy into lane
+1's payload word), hold at FF by 3.6 ps on 5 scan inputs, and data
+slew on 86 pins (worst 365.2 ps, on a 260 um net from the planner to
+the payload selects). Its verdict is SIGNOFF OPEN: every miss stands in
+`signoff/pending`. The project's own checks miss the flop skew and the
+macro clock windows and utilization on the routed database (60.8%
+against the check's 60%). The B0 gap report predicts 1,346 cells and
+passes.
 
 B0's whole `signoff run` passes equivalence with A0's netlist, every
 frozen item, the bench and the gate-level bench, coverage and mutants,
-LVS, DRC, the routing check (no marker), the grid and the drop. Its
-repair took 3,599 cells against the cap of 3,000 (345 moved, within
-1%), and routing its data nets again left setup at -194.7 ps at SS,
-hold at -3.7 ps at SS on one endpoint and -1.7 ps at FF on eight, 1,152
-data pins over 100 ps and port-register skew at 50.6 ps
-(`runs/eco_04_b0_on_database_13.rst`). Like A0's, its verdict reads
-SIGNOFF FAIL only on pending rows whose misses are gone (ECO 03's
-shorts and markers), and those rows are removed. `signoff/pending`
-lists every open item with its figure and cause, and Listed misses
-below names each one. The GDS, netlist, abstract, timing models, SPEF
-and SDC of both revisions were built by `make handoff` in the same
-checkout and read back.
+LVS, DRC, the routing check (no marker), the clocks check with
+port-register skew (40.5 ps), hold with 10 ps of uncertainty in both
+modes, the grid and the drop. Its repair took 1,706 cells against the
+cap of 3,000 (114 moved, within 1%). It misses setup at SS by 160.2 ps
+on 1,492 endpoints, since A0 starts at -83.6 ps and the slew buffers
+and the new route of every data net cost the rest, and data slew on 505
+pins over 100 ps (worst 170.1 ps) (`runs/eco_05_b0_on_database_14.rst`).
+Its verdict reads SIGNOFF FAIL only on two pending rows whose misses
+are gone (port skew and the ECO's cell count), and those rows are
+removed. `signoff/pending` lists every open item with its figure and
+cause, and Listed misses below names each one. The GDS, netlist,
+abstract, timing models, SPEF and SDC of both revisions were built by
+`make handoff` in the same checkout and read back.
 
 Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
-ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous such run.
-Database 13 misses less than database 08 on every A0 figure of the
-table below, and ECO 04 less than ECO 03 on every B0 figure.
+ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous release.
+Database 14 misses less than database 13 on every A0 figure of the
+table below but utilization and flop skew.
 
 ## Runs since the release
 
-| Figure | Database 08 (release 1.0) | Database 12 | Database 13 |
+| Figure | Database 08 (release 1.0) | Database 13 | Database 14 |
 |---|---|---|---|
-| Built by | `make signoff`, clean checkout of de9e888 | the flow stage by stage, from global route 12b | `make signoff`, clean checkout of 0b36558 |
-| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -57.5 ps, 733 endpoints, TNS -9.9 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns |
-| Hold WNS at FF | -26.6 ps, 554 endpoints | -4.2 ps, 16 endpoints | -7.6 ps, 52 endpoints (both modes) |
-| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 98, worst 448.8 ps | 157, worst 375.2 ps |
-| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 58.0 ps | 67.4 ps (60.4 at TT, 58.5 at FF) |
-| Port-register skew | 71.6 ps at SS | within 50 ps | 49.5 ps |
-| Flop skew at SS / FF | 124.5 / 92.7 ps | 84.8 / 57.9 ps | 88.1 / 58.1 ps |
-| Macros inside their clock window at FF | 1 of 24 | 13 of 24 | 5 of 24 |
-| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.04%, 2.41% | 6.14%, 2.59% |
-| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,512 cells | 2,717 cells (234 hold endpoints, 2,483 data nets) |
-| Global route overflow before detailed routing | 869 tracks | 34 tracks | 106 tracks |
-| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | 1; clean; passed | none; clean; passed |
+| Built by | `make signoff`, clean checkout of de9e888 | `make signoff`, clean checkout of 0b36558 | `make signoff`, clean checkout of 8bcbf2e |
+| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns | -83.6 ps, 1,338 endpoints, TNS -34.7 ns |
+| Hold WNS at FF | -26.6 ps, 554 endpoints | -7.6 ps, 52 endpoints (both modes) | -3.6 ps, 5 endpoints (both modes) |
+| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 157, worst 375.2 ps | 86, worst 365.2 ps |
+| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) |
+| Port-register skew | 71.6 ps at SS | 49.5 ps | 41.2 ps |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps |
+| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% |
+| Utilization, routed | 59.4% | 60.1% | 60.8% |
+| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) |
+| Global route overflow before detailed routing | 869 tracks | 106 tracks | 164 tracks |
+| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | none; clean; passed | none; clean; passed |
 
 Between the release and database 12 the repair moved to the global
 route's parasitics (database 09, `runs/drt_09_global_route_repair.rst`),
@@ -85,37 +88,34 @@ estimate only.
 
 Database 13 is the same flow from a clean checkout, with the output
 FIFO's one-gate spare select and the routability rounds stopped at an
-estimate of 1.30. Its main global route read -116.9 ps before repair
-where database 12's read -75.7 ps, and the run does not show which of
-the two changes moved it.
+estimate of 1.30. Database 14 adds three flow changes, each judged at
+placement or global route on database 13's netlist first: the slew
+repair frees `test_mode`, which the resizer had skipped as a constant
+net, data nets are repaired to 90 ps at SS instead of 99 ps
+(`runs/grt_13_repair_margins.rst`), and each input port's buffer is
+placed at its pin before the repair at placement
+(`runs/place_19_input_buffers.rst`). Together they took setup from
+-127.9 to -83.6 ps, the pins over 150 ps from 157 to 86 and the B0 gap
+from 2,717 to 1,346 cells, and they added 0.7 points of utilization.
 
-Three changes were made after database 13 and judged at placement or
-global route on its databases; none is routed yet:
-
-- The slew repair frees `test_mode`, which the resizer skipped as a
-  constant net (`runs/grt_13_repair_margins.rst`).
-- Data nets are repaired to 90 ps at SS, not 99 ps, since routing took
-  1,000 nets of database 12 from 90 to 99 ps over 100 ps. On database
-  13's tree this cut the nets over 90 ps on the global route from 3,309
-  to 1,069, for 11 ps of setup and 4.5 ps of hold there (global route
-  13).
-- Each input port's buffer is placed at its pin before the repair at
-  placement. On database 13's global placement, and with the two
-  changes above, the placement repair ended at -19.8 ps instead of
-  -50.2 ps, and the full route after the repair on the global route
-  read -66.9 ps of setup and +0.2 ps of hold instead of -94.9 and
-  -2.0 ps, with 164 overflowing tracks instead of 106
-  (`runs/place_19_input_buffers.rst`).
+One change was made after database 14 and is not routed yet. The
+staging unit now lets a waiting skid entry write ahead of a return beat,
+so that its write-data muxes are selected by a register rather than by
+the return pins (commit 30b863a, an RTL change whose reason is the
+setup report). On the global route after the repair, that group fell
+from 807 failing endpoints to 3 and the total negative slack from -28.3
+to -3.9 ns, but the new netlist's global placement diverged and the
+worst slack read -114.6 ps on other paths
+(`runs/grt_14_staging_write_select.rst`).
 
 ## Targets and results
 
 All figures come from the clean-checkout `make signoff` of commit
-0b36558: A0's from the whole `signoff run` on routed database 13 and
+8bcbf2e: A0's from the whole `signoff run` on routed database 14 and
 the project's own checks on its extraction
-(`runs/drt_13_clean_checkout.rst`), B0's from the whole `signoff run` of
-`signoff/prw_b0.toml` on ECO 04 and the same checks on B0's extraction
-(`runs/eco_04_b0_on_database_13.rst`). The B0 gap is read by the
-report of commit 50acedc on the same extraction.
+(`runs/drt_14_clean_checkout.rst`), B0's from the whole `signoff run` of
+`signoff/prw_b0.toml` on ECO 05 and the same checks on B0's extraction
+(`runs/eco_05_b0_on_database_14.rst`).
 
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
@@ -127,40 +127,38 @@ report of commit 50acedc on the same extraction.
 | Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL | met |
 | Mutants caught | 85% and 70% (control) | 100% and 90% | same RTL | met |
 | Synthesized cells | 150,000 at most | 121,571 | same netlist | met |
-| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 153,487 without taps | 3,077 added by the ECO | planned size corrected |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 157,960 without taps | 1,517 added by the ECO | planned size corrected |
 | Global placement | converged | finished at iteration 1,034 | frozen | met |
-| Setup WNS at placement | -50 ps or better | -50.2 ps, 737 endpoints (TNS -15.8 ns) | frozen | missed by 0.2 ps |
-| Setup WNS, routed, SS | 0 ps or better | -127.9 ps, 1,879 endpoints (TNS -74.2 ns); +11.7 ps at TT | -194.7 ps, 2,266 endpoints (TNS -122.4 ns); -32.8 ps at TT, 18 endpoints | missed |
-| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -7.6 ps at FF, 52 endpoints, both modes; -0.3 ps at SS and -1.3 ps at TT, 1 endpoint | -3.7 ps at SS, 1 endpoint; -1.7 ps at FF, 8 endpoints (both modes) | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 375.2 ps at SS, 157 pins | 353.6 ps at SS, 1,152 pins over 100 ps | missed |
-| Clock slew at every tree pin | at most 80 ps | 67.4 ps at SS, 60.4 ps at TT, 58.5 ps at FF | 63.9 ps at SS (frozen tree) | met |
-| Register clock slew at TT | at most 60 ps | 26.4 ps | 25.5 ps | met |
-| Port-register skew | at most 50 ps | 49.5 ps (clocks check passed) | 50.6 ps at SS, 15 of 5,709 port registers (frozen tree) | A0 met, B0 missed |
-| Flop skew | about 50 ps planned | 88.1 ps at SS, 58.1 ps at FF | 86.3 ps at SS, 55.7 ps at FF (frozen tree) | missed |
-| Macro clock lead at FF | 40 to 60 ps | 5 of 24 macros inside | 4 of 24 macros inside (frozen tree) | missed |
-| SLVT share | at most 28% | 6.14% of cells | 6.02% of cells | met |
-| Hold-buffer area | under 10% | 2.59% (7,407 cells) | 2.71% (7,731 cells) | met |
-| Utilization | 56% | 60.1% routed (cells, taps and macros), over the check's 60% | not measured | missed |
+| Setup WNS at placement | -50 ps or better | -19.8 ps, 311 endpoints (TNS -2.1 ns) | frozen | met |
+| Setup WNS, routed, SS | 0 ps or better | -83.6 ps, 1,338 endpoints (TNS -34.7 ns) | -160.2 ps, 1,492 endpoints (TNS -43.9 ns) | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -3.6 ps at FF, 5 endpoints, both modes | +0.6 ps, passed in both modes at every corner | missed |
+| Data slew | at most 150 ps (B0 100 ps) | 365.2 ps at SS, 86 pins | 170.1 ps at SS, 505 pins over 100 ps | missed |
+| Clock slew at every tree pin | at most 80 ps | 65.0 ps at SS, 56.8 ps at TT, 53.8 ps at FF | 64.7 ps at SS, 56.6 ps at TT, 53.5 ps at FF (frozen tree) | met |
+| Register clock slew at TT | at most 60 ps | 27.0 ps | 26.5 ps | met |
+| Port-register skew | at most 50 ps | 41.2 ps (clocks check passed) | 40.5 ps (clocks check passed, frozen tree) | met |
+| Flop skew | about 50 ps planned | 90.1 ps at SS, 60.9 ps at FF | 90.9 ps at SS, 61.7 ps at FF (frozen tree) | missed |
+| Macro clock lead at FF | 40 to 60 ps | 6 of 24 macros inside | 6 of 24 macros inside (frozen tree) | missed |
+| SLVT share | at most 28% | 6.40% of cells | 6.34% of cells | met |
+| Hold-buffer area | under 10% | 2.82% (8,284 cells) | 2.85% (8,377 cells) | met |
+| Utilization | 56% | 60.8% routed (cells, taps and macros), over the check's 60% | not measured | missed |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
 | Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
-| Global route overflow | none | 131 tracks at the main route, 106 after the repair | none at the ECO's route | missed |
-| Detailed routing | no violation | none after pass 6; routing check passed | none after pass 5; routing check passed | met |
+| Global route overflow | none | 146 tracks at the main route, 164 after the repair | none at the ECO's route | missed |
+| Detailed routing | no violation | none after pass 8; routing check passed | none after pass 5; routing check passed | met |
 | DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows) | met |
 | LVS | no open or short | clean | clean | met |
-| Static IR drop | at most 3% per rail | 2.32% on VDD and 2.39% on VSS | 2.34% on VDD and 2.38% on VSS | met |
-| Power (sign-off workload, TT) | none set | 247.8 mW (140.9 mW of it in the macros) | 248.3 mW | measured |
-| B0 gap | about 2,000 cells | 2,717 cells predicted (234 hold endpoints, 2,483 data nets) | 3,599 added or resized | missed |
-| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 3,599 (3,077 added, 522 resized), and 345 moved against 1,640 | missed (cells), met (moved) |
+| Static IR drop | at most 3% per rail | 2.39% on VDD and 2.40% on VSS | 2.38% on VDD and 2.39% on VSS | met |
+| Power (sign-off workload, TT) | none set | 249.2 mW (140.9 mW of it in the macros) | 249.4 mW | measured |
+| B0 gap | about 2,000 cells | 1,346 cells predicted (43 hold delay cells, 1,303 data nets) | 1,706 added or resized | met |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 1,706 (1,517 added, 189 resized), and 114 moved against 1,580 | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 786 s (13 min) on commit f7a4b50 on this
+CI (`make ci`) passed in 854 s (14 min) on commit 30b863a on this
 machine, with 6 cores, beside a sign-off run on 4 threads and a flow
-run on 4, within the 20 minutes aimed at. Its global placement took
-482 s of that: it converges and stops its routability rounds at the flow's
-congestion target (`runs/grt_12_channel_shares.rst`), and the early
-sign-off run and the scan shift simulation run beside it on the first
-placement pass. On commit 8f7cc01 CI took 1,094 s, and on commit
-1418fc0, before those changes, 1,570 s.
+run on 4, within the 20 minutes aimed at. Its global placement takes
+about 8 minutes of that, and the early sign-off run and the scan shift
+simulation run beside it on the first placement pass. On commit 8f7cc01
+CI took 1,094 s, and on commit 1418fc0, before those changes, 1,570 s.
 
 Known weaknesses:
 
@@ -229,7 +227,10 @@ Known weaknesses:
 - Global placement diverged after its second timing-driven pass and
   went back to a snapshot at about 21.5% overflow on databases 09 and
   10. On the RTL that keeps every select copy it converged (iteration
-  1,034 on database 13), which two netlists do not show to be a cure.
+  1,034 on databases 13 and 14), but on the RTL of commit 30b863a it
+  diverges again and goes back to a snapshot at 22.3% overflow
+  (`runs/grt_14_staging_write_select.rst`). Stopping on the check
+  instead of reverting, and a smaller density step, did not converge.
 - Databases 12 and 13 share the floorplan and the flow but for the
   output FIFO's spare select and the end of the routability rounds, yet
   their main global routes read -75.7 and -116.9 ps before repair. The
@@ -245,34 +246,28 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure, from database 13 and
-ECO 04.
+Each row of `signoff/pending`, with its figure, from database 14 and
+ECO 05.
 
-- `prw:slack`: setup -127.9 ps at SS (1,879 endpoints), hold -7.6 ps at
-  FF (52 endpoints), after six attempts (databases 05, 06 and 08, the
-  routed ECO of detailed route 07, databases 09, 12 and 13).
-- `prw:electrical`: 157 data pins over 150 ps at SS, worst 375.2 ps on
-  the `test_mode` net.
-- `prw:rtl` (a fault of the check): 10,022 of 19,012 registers read as
+- `prw:slack`: setup -83.6 ps at SS (1,338 endpoints), hold -3.6 ps at
+  FF (5 endpoints), after seven attempts (databases 05, 06 and 08, the
+  routed ECO of detailed route 07, databases 09, 12, 13 and 14).
+- `prw:electrical`: 86 data pins over 150 ps at SS, worst 365.2 ps on a
+  260 um net from the planner to the payload selects.
+- `prw:rtl` (a fault of the check): 10,016 of 19,013 registers read as
   different from the RTL.
 - `placed_cells`: the planned size corrected to about 125,000
   synthesized cells against the requirements' 50,000.
-- `clock_tree`: flop skew 88.1 ps at SS, 19 of 24 macros outside their
+- `clock_tree`: flop skew 90.1 ps at SS, 18 of 24 macros outside their
   window at FF.
-- `b0_gap`: 2,717 cells predicted against about 2,000 (234 hold
-  endpoints, 2,483 data nets).
-- `check_floorplan`: 60.1% utilization on the routed database against
+- `check_floorplan`: 60.8% utilization on the routed database against
   the check's 60%.
 - `macro_power`: the locked macro power is added to the views' own 2.8
-  mW per macro (247.8 mW in all).
-- `prw_b0:slack`: setup -194.7 ps at SS (2,266 endpoints), hold -3.7 ps
-  at SS (1 endpoint) and -1.7 ps at FF (8 endpoints).
-- `prw_b0:electrical`: 1,152 data pins over 100 ps at SS, worst
-  353.6 ps on the `test_mode` net.
-- `prw_b0:clocks`: port-register skew 50.6 ps at SS on the frozen tree.
-- `prw_b0:goals:eco_cells`: 3,599 cells added or resized against 3,000.
+  mW per macro (249.2 mW in all).
+- `prw_b0:slack`: setup -160.2 ps at SS (1,492 endpoints).
+- `prw_b0:electrical`: 505 data pins over 100 ps at SS, worst 170.1 ps.
 - `prw_b0:rtl` (a fault of the check): as on A0.
-- `b0_clock_tree`: flop skew 86.3 ps at SS, 20 of 24 macros outside
+- `b0_clock_tree`: flop skew 90.9 ps at SS, 18 of 24 macros outside
   their window at FF, on A0's frozen tree.
 
 ## Using it
@@ -283,7 +278,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (13 minutes here on 6 cores on commit f7a4b50, of which global placement took 8) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (14 minutes here on 6 cores on commit 30b863a) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
