@@ -74,10 +74,15 @@ export PLACE_DENSITY = 0.55
 # Its routability rounds stop once the weighted congestion estimate falls below the target. On this
 # floorplan the estimate levels off near 1.25 and never met the stock target, so all fifteen rounds
 # ran. At 1.30 they stop after eight, with the same global route and 159 s less (global route 12c).
-export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256 -reference_hpwl 20000000 -routability_target_rc_metric 1.30
+# The second timing pass runs at 25% overflow instead of about 19%. Its buffer swap (25,000 removed,
+# 22,000 added) then came so close to the end that the placer diverged on the RTL of commit 30b863a and
+# went back to a 22% snapshot; at 25% the same netlist converged (global route 14b). At 35% the pass
+# never ran (placement 18b).
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256 -reference_hpwl 20000000 -routability_target_rc_metric 1.30 \
+  -timing_driven_net_reweight_overflow {64 25}
 export GPL_TIMING_DRIVEN = 1
-# The placer's two stock timing passes stay. Placements 06 to 08 tried fewer passes, reverted buffers
-# and a later second pass, and each ended worse or diverged.
+# The placer's two timing passes stay. Placements 06 to 08 tried fewer passes, reverted buffers and a
+# later second pass, and each ended worse or diverged.
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_REPAIR_TNS = 10

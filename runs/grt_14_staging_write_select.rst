@@ -86,11 +86,55 @@ and from the planner's head copy into its next-read registers
 (-83.4 ps). In placement 19 neither group failed after the repair. Both
 follow the diverged placement, which also leaves twice the overflow.
 
+Global route 14b: the second timing pass at 25% overflow
+--------------------------------------------------------
+
+The divergence came right after the second timing pass, which ran at
+19.4% overflow and swapped about 25,000 buffers for 22,000. Ten
+iterations later overflow rose by 7.7 points and the wirelength by 26%,
+and the placer went back to its snapshot. Two placements on the same
+netlist did not help: with `-disable_revert_if_diverge` the placer
+stopped on the same check (GPL-0307), and with a density step limit of
+1.03 instead of 1.05 it ran past 3,400 iterations at 26% overflow and
+was stopped. With the second pass at 25% overflow
+(`-timing_driven_net_reweight_overflow {64 25}`) it ran at iteration
+1,337 (24.3% overflow) and the placement converged 72 iterations later.
+The same flow then ran to the full route after the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route 14 (stock passes)
+     - Global route 14b (second pass at 25%)
+   * - global placement
+     - diverged, snapshot at 22.3% overflow
+     - converged at iteration 1,409
+   * - setup after the repair at placement
+     - -112.0 ps, TNS -3.1 ns, 81 endpoints
+     - -57.7 ps, TNS -0.9 ns, 28 endpoints
+   * - setup at the main global route
+     - -123.4 ps, TNS -17.5 ns, 230 tracks
+     - -107.7 ps, TNS -9.7 ns, 227 tracks
+   * - setup after the repair and full route
+     - -114.6 ps, TNS -3.9 ns
+     - -85.2 ps, TNS -1.8 ns
+   * - hold after the repair and full route
+     - -4.6 ps
+     - -2.6 ps
+   * - overflowing tracks after the full route
+     - 359
+     - 288
+
+The flow now runs the second pass at 25% overflow. Against placement 19
+on the old RTL, the worst slack after the full route is 18 ps worse
+(-85.2 against -66.9 ps) and the total 16 times smaller. The worst
+paths are the planner's head copy into its next-read and bank
+registers, about 28 gates deep, and into both lanes' payload words.
+
 Open
 ----
 
-The placer's divergence after its second timing pass is the next item.
-One placement with `-disable_revert_if_diverge` stopped on the same
-check (GPL-0307), and one with a 1.03 limit on the density step ran past
-3,400 iterations at 26% overflow and was stopped. Neither is adopted.
-No routed database has the new RTL yet.
+No routed database has the new RTL or the new placement setting. The
+main global route leaves about 230 overflowing tracks on the new
+netlist against 146 on the old one, and the run does not show why.

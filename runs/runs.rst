@@ -639,3 +639,12 @@ its record gives at FF. TNS is in ns.
      - none after pass 5; LVS clean, DRC passed
      - 1,706 cells added or resized
      - eco_05_b0_on_database_14.rst
+   * - grt 14b
+     - as grt 14, with the placer's second timing pass at 25% overflow
+     - -57.7 (placement repair), -107.7 (main global route), -85.2 (after repair)
+     - -0.9 (placement), -9.7 (main global route), -1.8 (after repair)
+     - -2.6 (after repair)
+     - converged at global placement, 227 tracks at the main global route, 288 after the repair
+     - not run
+     - not measured
+     - grt_14_staging_write_select.rst

@@ -98,14 +98,16 @@ placed at its pin before the repair at placement
 -127.9 to -83.6 ps, the pins over 150 ps from 157 to 86 and the B0 gap
 from 2,717 to 1,346 cells, and they added 0.7 points of utilization.
 
-One change was made after database 14 and is not routed yet. The
+Two changes were made after database 14 and are not routed yet. The
 staging unit now lets a waiting skid entry write ahead of a return beat,
 so that its write-data muxes are selected by a register rather than by
 the return pins (commit 30b863a, an RTL change whose reason is the
-setup report). On the global route after the repair, that group fell
-from 807 failing endpoints to 3 and the total negative slack from -28.3
-to -3.9 ns, but the new netlist's global placement diverged and the
-worst slack read -114.6 ps on other paths
+setup report). On the new netlist the placer diverged after its second
+timing pass, which now runs at 25% overflow instead of about 19%, and
+then converges. On the global route after the repair, the return group
+fell from 807 failing endpoints to 3 and the total negative slack from
+-28.3 to -1.8 ns, while the worst slack read -85.2 ps on planner paths
+against -66.9 ps on the old netlist
 (`runs/grt_14_staging_write_select.rst`).
 
 ## Targets and results
@@ -228,9 +230,10 @@ Known weaknesses:
   went back to a snapshot at about 21.5% overflow on databases 09 and
   10. On the RTL that keeps every select copy it converged (iteration
   1,034 on databases 13 and 14), but on the RTL of commit 30b863a it
-  diverges again and goes back to a snapshot at 22.3% overflow
-  (`runs/grt_14_staging_write_select.rst`). Stopping on the check
-  instead of reverting, and a smaller density step, did not converge.
+  diverged again and went back to a snapshot at 22.3% overflow. With
+  the second pass at 25% overflow that netlist converges
+  (`runs/grt_14_staging_write_select.rst`); three netlists do not show
+  this to be a cure.
 - Databases 12 and 13 share the floorplan and the flow but for the
   output FIFO's spare select and the end of the routability rounds, yet
   their main global routes read -75.7 and -116.9 ps before repair. The
