@@ -155,11 +155,12 @@ the project's own checks on its extraction
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 1,706 (1,517 added, 189 resized), and 114 moved against 1,580 | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 854 s (14 min) on commit 30b863a on this
-machine, with 6 cores, beside a sign-off run on 4 threads and a flow
-run on 4, within the 20 minutes aimed at. Its global placement takes
-about 8 minutes of that, and the early sign-off run and the scan shift
-simulation run beside it on the first placement pass. On commit 8f7cc01
+CI (`make ci`) passed in 780 s (13 min) on commit 6285857 on this
+machine, with 6 cores and no other run, within the 20 minutes aimed
+at, and in 854 s on commit 30b863a beside a sign-off run. Its global
+placement took 484 s of that and converged at iteration 1,409, and the
+early sign-off run and the scan shift simulation run beside it on the
+first placement pass. On commit 8f7cc01
 CI took 1,094 s, and on commit 1418fc0, before those changes, 1,570 s.
 
 Known weaknesses:
@@ -281,7 +282,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (14 minutes here on 6 cores on commit 30b863a) |
+| `make ci` | the test command: model self-test, bench with coverage and mutants, the flow to global placement, floorplan and scan check, scan shift simulation, early sign-off (13 minutes here on 6 cores on commit 6285857) |
 | `make bench` | `signoff run` on the testbench, coverage and mutants |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
