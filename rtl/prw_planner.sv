@@ -214,7 +214,7 @@ module prw_planner #(
   // of loads. A single register needed 260 ps of buffers to reach its loads.
   logic [1:0]              head_q;
   (* keep *) logic [CANDS-1:0][1:0] head_table_q;  // plan table select, one for each candidate
-  (* keep *) logic [5:0][1:0] head_copy_q;
+  (* keep *) logic [6:0][1:0] head_copy_q;
   logic [1:0]              tail_q;
   logic [1:0]              build_entry_q;
   logic [ENTRIES-1:0]      entry_valid_q;
@@ -234,13 +234,18 @@ module prw_planner #(
   logic [ENTRIES-1:0][1:0][7:0] entry_first_pair;
   logic [ENTRIES-1:0]      entry_open_fits_q;
 
+  logic [ENTRIES-1:0][1:0] stage_age_entry;
   logic [ENTRIES-1:0][1:0] age_entry;
 
   always_comb begin
+    logic [1:0] stage_entry;
     logic [1:0] entry;
-    entry = head_copy_q[0];
+    stage_entry = head_copy_q[0];
+    entry = head_copy_q[6];
     for (int a = 0; a < ENTRIES; a++) begin
+      stage_age_entry[a] = stage_entry;
       age_entry[a] = entry;
+      stage_entry = next_entry(stage_entry);
       entry = next_entry(entry);
     end
   end
@@ -634,6 +639,11 @@ module prw_planner #(
     end
     seg_word[0] = current_word;
     seg_word[1] = open_pick ? word_base_q + 6'(head_words) : current_word + 6'(fill_first[6]);
+
+    // Lane 1's payload bank leaves out the piece and opening decisions, since its select drives 1,024
+    // mux bits. A payload segment is never a middle piece, so on lane 1 it is window[1] when that is
+    // valid and the next commit's opening segment when it is not. For a copy the bank is unused.
+    seg_bank[1] = window[1].valid ? window[1].source[7:5] : open_cand.source[7:5];
   end
 
   assign pack_valid = issue_first;
@@ -677,7 +687,15 @@ module prw_planner #(
   // STAGING READS
   // A bank is read for the oldest commit that still has a word there, once the word is staged and the
   // word the bank holds has no later user (a read now changes the output only in two cycles).
+  // Each entry's next word and its staged bit are formed from that entry's own registers, and the
+  // age order picks among the entries after that. Selecting the entry first put the head pointer,
+  // the slot select and the 128-way staged select in one chain of about 28 gates.
+  logic [1:0][ENTRIES-1:0] stage_want;
+  logic [1:0][ENTRIES-1:0] stage_word_ready;
+  logic [1:0][ENTRIES-1:0][1:0] stage_entry_word;
+  logic [1:0][ENTRIES-1:0] stage_pick;       // oldest entry that wants the bank, one-hot
   logic [1:0]              stage_target;
+  logic [1:0]              stage_target_ready;
   logic [1:0][1:0]         stage_target_entry;
   logic [1:0][1:0]         stage_target_word;
   logic [1:0]              stage_bank_free;
@@ -685,26 +703,38 @@ module prw_planner #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      stage_target[b] = 1'b0;
-      stage_target_entry[b] = '0;
-      stage_target_word[b] = '0;
-      for (int a = ENTRIES - 1; a >= 0; a--) begin
-        logic [1:0] entry;
+      for (int e = 0; e < ENTRIES; e++) begin
         logic [2:0] word;
-        entry = age_entry[a];
-        word = 3'(b) + {entry_next_read_q[entry][b], 1'b0};
-        if (entry_valid_q[entry] & (word < entry_head_words_q[entry])) begin
-          stage_target[b] = 1'b1;
-          stage_target_entry[b] = entry;
-          stage_target_word[b] = word[1:0];
+        word = 3'(b) + {entry_next_read_q[e][b], 1'b0};
+        stage_want[b][e] = entry_valid_q[e] & (word < entry_head_words_q[e]);
+        stage_entry_word[b][e] = word[1:0];
+        stage_word_ready[b][e] = staged[entry_slot_q[e]][word[1:0]];
+      end
+
+      stage_pick[b] = '0;
+      for (int a = ENTRIES - 1; a >= 0; a--) begin
+        if (stage_want[b][stage_age_entry[a]]) begin
+          stage_pick[b] = '0;
+          stage_pick[b][stage_age_entry[a]] = 1'b1;
         end
       end
+
+      stage_target[b] = |stage_pick[b];
+      stage_target_ready[b] = |(stage_pick[b] & stage_word_ready[b]);
+      stage_target_entry[b] = '0;
+      stage_target_word[b] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (stage_pick[b][e]) begin
+          stage_target_entry[b] = stage_target_entry[b] | 2'(e);
+          stage_target_word[b] = stage_target_word[b] | stage_entry_word[b][e];
+        end
+      end
+
       for (int c = 0; c < 3; c++) begin
         stage_case_free[b][c] = ~bank_valid_q[b] | ((bank_entry_q[b] == head_copy_q[4]) & ~need_words_case[c][bank_word_q[b]]);
       end
       stage_bank_free[b] = stage_case_free[b][issue_case];
-      stage_rd_en[b] = stage_target[b] & stage_bank_free[b] &
-                       staged[entry_slot_q[stage_target_entry[b]]][stage_target_word[b]];
+      stage_rd_en[b] = stage_target_ready[b] & stage_bank_free[b];
       stage_rd_addr[b] = {entry_slot_q[stage_target_entry[b]], stage_target_word[b][1]};
     end
   end
@@ -803,7 +833,11 @@ module prw_planner #(
           bank_valid_q[b] <= 1'b1;
           bank_entry_q[b] <= stage_target_entry[b];
           bank_word_q[b] <= stage_target_word[b];
-          entry_next_read_q[stage_target_entry[b]][b] <= entry_next_read_q[stage_target_entry[b]][b] + 2'd1;
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (stage_rd_en[b] & stage_pick[b][e]) begin
+            entry_next_read_q[e][b] <= entry_next_read_q[e][b] + 2'd1;
+          end
         end
       end
       for (int e = 0; e < ENTRIES; e++) begin
@@ -848,7 +882,7 @@ module prw_planner #(
         for (int j = 0; j < CANDS; j++) begin
           head_table_q[j] <= next_entry(head_table_q[j]);
         end
-        for (int c = 0; c < 6; c++) begin
+        for (int c = 0; c < 7; c++) begin
           head_copy_q[c] <= next_entry(head_copy_q[c]);
         end
         cand_q <= 5'(open_take);
@@ -960,10 +994,14 @@ module prw_planner #(
       if (first_valid) begin
         assert (!entry_valid_q[tail_q] || (last_issue && head_q == tail_q));
       end
+      // the short bank select of lane 1 matches its segment
+      if (seg_valid[1] & ~seg_copy[1]) begin
+        assert (seg_bank[1] == sel_source[1][7:5]);
+      end
       for (int j = 0; j < CANDS; j++) begin
         assert (head_table_q[j] == head_q);
       end
-      for (int c = 0; c < 6; c++) begin
+      for (int c = 0; c < 7; c++) begin
         assert (head_copy_q[c] == head_q);
       end
     end
