@@ -648,3 +648,12 @@ its record gives at FF. TNS is in ns.
      - not run
      - not measured
      - grt_14_staging_write_select.rst
+   * - drt 15
+     - `make signoff NUM_CORES=8` from a clean checkout of commit 7ea9ba6 (staging write-data select on a register, the placer's second timing pass at 25%, the planner's staging reads formed per entry): the flow to GDS, sign-off's extraction and a whole A0 sign-off run with `--record`
+     - +0.3 (placement repair), -92.3 (main global route), -67.7 (after repair), -47.8 (sign-off, SS)
+     - 0.0 (placement), -21.3 (main global route), -1.4 (after repair), -2.5 (sign-off, SS)
+     - -9.1 (sign-off, FF, both modes)
+     - converged at global placement, 218 tracks at the main global route, 405 after the repair
+     - none after pass 8; LVS clean, DRC passed
+     - 21,463
+     - drt_15_clean_checkout.rst

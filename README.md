@@ -11,46 +11,40 @@ output-FIFO macros). Two revisions are planned: A0 as built, and B0, an
 ECO on A0's routed database for 10 ps of hold uncertainty and a 100 ps
 transition limit.
 
-![routed database 14](doc/route.png)
+![routed database 15](doc/route.png)
 
 The design is **not signed off**. The latest `make signoff NUM_CORES=8`
-ran on a clean checkout of commit 8bcbf2e
-(`runs/drt_14_clean_checkout.rst`): A0 is routed database 14, and B0 is
-the B0 ECO on it (ECO 05). Every figure below comes from that run
-unless it names another. The function targets are met, the outline is
-frozen, and the static drop passes (2.39% on VDD and 2.40% on VSS,
-against 3%).
+ran on a clean checkout of commit 7ea9ba6
+(`runs/drt_15_clean_checkout.rst`), and A0 is routed database 15. Its
+B0 ECO was still running when this page was written, so the latest B0
+is ECO 05 on database 14 (`runs/eco_05_b0_on_database_14.rst`). The
+function targets are met, the outline is frozen, and the static drop
+passes (2.62% on VDD and 2.31% on VSS, against 3%).
 
-A0's whole `signoff run` passes equivalence, the bench and the
-gate-level bench, crossings, LVS, DRC on its sampled windows, the
-routing check (no router marker), the clocks check with port-register
-skew (41.2 ps), the grid and the drop. It misses setup at SS by
-83.6 ps on 1,338 endpoints, led by three groups within a picosecond of
-each other (the packet-buffer return into the staging write-data
-registers, the sorter's cut order and the planner's head copy into lane
-1's payload word), hold at FF by 3.6 ps on 5 scan inputs, and data
-slew on 86 pins (worst 365.2 ps, on a 260 um net from the planner to
-the payload selects). Its verdict is SIGNOFF OPEN: every miss stands in
-`signoff/pending`. The project's own checks miss the flop skew and the
-macro clock windows and utilization on the routed database (60.8%
-against the check's 60%). The B0 gap report predicts 1,346 cells and
-passes.
+A0's whole `signoff run` on database 15 passes equivalence, the bench,
+coverage and the gate-level bench, crossings, LVS, DRC on its sampled
+windows, the routing check (no router marker), the grid, the drop and
+the goals. It misses setup at SS by 47.8 ps on 230 endpoints (database
+14: 83.6 ps on 1,338), led by the packet-buffer return into the staging
+write-data registers through three hold buffers on the input, hold at
+FF by 9.1 ps on 16 scan links in payload bank 6 (and at TT by 2.4 ps),
+data slew on 240 pins (worst 506.3 ps, on one clock-gate enable net of
+the intake) and, for the first time since database 08, port-register
+skew (82.7 ps at SS against 50 ps, led by the output FIFO's spare-data
+registers). The port skew had no pending row, so the verdict reads
+SIGNOFF FAIL; the row is now listed. The project's own check of the
+floorplan reads 60.9% utilization against its 60%.
 
-B0's whole `signoff run` passes equivalence with A0's netlist, every
-frozen item, the bench and the gate-level bench, coverage and mutants,
-LVS, DRC, the routing check (no marker), the clocks check with
-port-register skew (40.5 ps), hold with 10 ps of uncertainty in both
-modes, the grid and the drop. Its repair took 1,706 cells against the
-cap of 3,000 (114 moved, within 1%). It misses setup at SS by 160.2 ps
-on 1,492 endpoints, since A0 starts at -83.6 ps and the slew buffers
-and the new route of every data net cost the rest, and data slew on 505
-pins over 100 ps (worst 170.1 ps) (`runs/eco_05_b0_on_database_14.rst`).
-Its verdict reads SIGNOFF FAIL only on two pending rows whose misses
-are gone (port skew and the ECO's cell count), and those rows are
-removed. `signoff/pending` lists every open item with its figure and
-cause, and Listed misses below names each one. The GDS, netlist,
-abstract, timing models, SPEF and SDC of both revisions were built by
-`make handoff` in the same checkout and read back.
+B0 (ECO 05 on database 14) passes equivalence with A0's netlist, every
+frozen item, the bench, LVS, DRC, the routing check, the clocks check
+and hold with 10 ps of uncertainty in both modes, with 1,706 cells
+against the cap of 3,000. It misses setup at SS by 160.2 ps and data
+slew on 505 pins over 100 ps. On database 15 the ECO's repair reads
+-190.2 ps on its estimate after its hold repair, which runs with
+`-allow_setup_violations` (the record of database 15). The hand-off
+views of both revisions were last built by `make handoff` on database
+14 and ECO 05. `signoff/pending` lists every open item with its figure
+and cause, and Listed misses below names each one.
 
 Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
 ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous release.
@@ -59,21 +53,21 @@ table below but utilization and flop skew.
 
 ## Runs since the release
 
-| Figure | Database 08 (release 1.0) | Database 13 | Database 14 |
-|---|---|---|---|
-| Built by | `make signoff`, clean checkout of de9e888 | `make signoff`, clean checkout of 0b36558 | `make signoff`, clean checkout of 8bcbf2e |
-| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns | -83.6 ps, 1,338 endpoints, TNS -34.7 ns |
-| Hold WNS at FF | -26.6 ps, 554 endpoints | -7.6 ps, 52 endpoints (both modes) | -3.6 ps, 5 endpoints (both modes) |
-| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 157, worst 375.2 ps | 86, worst 365.2 ps |
-| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) |
-| Port-register skew | 71.6 ps at SS | 49.5 ps | 41.2 ps |
-| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps |
-| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 |
-| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% |
-| Utilization, routed | 59.4% | 60.1% | 60.8% |
-| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) |
-| Global route overflow before detailed routing | 869 tracks | 106 tracks | 164 tracks |
-| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | none; clean; passed | none; clean; passed |
+| Figure | Database 08 (release 1.0) | Database 13 | Database 14 | Database 15 |
+|---|---|---|---|---|
+| Built by | `make signoff`, clean checkout of de9e888 | `make signoff`, clean checkout of 0b36558 | `make signoff`, clean checkout of 8bcbf2e | `make signoff`, clean checkout of 7ea9ba6 |
+| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns | -83.6 ps, 1,338 endpoints, TNS -34.7 ns | -47.8 ps, 230 endpoints, TNS -2.5 ns |
+| Hold WNS at FF | -26.6 ps, 554 endpoints | -7.6 ps, 52 endpoints (both modes) | -3.6 ps, 5 endpoints (both modes) | -9.1 ps, 16 endpoints (both modes) |
+| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 157, worst 375.2 ps | 86, worst 365.2 ps | 240, worst 506.3 ps |
+| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) | not yet measured |
+| Port-register skew | 71.6 ps at SS | 49.5 ps | 41.2 ps | 82.7 ps |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps | not yet measured |
+| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 | not yet measured |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% | not yet measured |
+| Utilization, routed | 59.4% | 60.1% | 60.8% | 60.9% |
+| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) | not yet measured |
+| Global route overflow before detailed routing | 869 tracks | 106 tracks | 164 tracks | 405 tracks |
+| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | none; clean; passed | none; clean; passed | none; clean; passed |
 
 Between the release and database 12 the repair moved to the global
 route's parasitics (database 09, `runs/drt_09_global_route_repair.rst`),
@@ -98,26 +92,30 @@ placed at its pin before the repair at placement
 -127.9 to -83.6 ps, the pins over 150 ps from 157 to 86 and the B0 gap
 from 2,717 to 1,346 cells, and they added 0.7 points of utilization.
 
-Two changes were made after database 14 and are not routed yet. The
-staging unit now lets a waiting skid entry write ahead of a return beat,
-so that its write-data muxes are selected by a register rather than by
-the return pins (commit 30b863a, an RTL change whose reason is the
-setup report). On the new netlist the placer diverged after its second
-timing pass, which now runs at 25% overflow instead of about 19%, and
-then converges. On the global route after the repair, the return group
-fell from 807 failing endpoints to 3 and the total negative slack from
--28.3 to -1.8 ns, while the worst slack read -85.2 ps on planner paths
-against -66.9 ps on the old netlist
-(`runs/grt_14_staging_write_select.rst`).
+Database 15 is the first routed database with three changes judged on
+the global route of database 14's flow: the staging unit's write-data
+muxes selected by a register (commit 30b863a), the placer's second
+timing pass at 25% overflow (commit 6285857), and the planner's staging
+reads formed per entry before the age pick, with a short payload-bank
+select for lane 1 (commit 7ea9ba6, an RTL change whose reason is the
+setup report of global route 14b, `runs/grt_14_staging_write_select.rst`).
+Global placement converged at iteration 1,108, the repair at placement
+left no failing endpoint, and sign-off's setup went from -83.6 to
+-47.8 ps and its total from -34.7 to -2.5 ns. Hold, data slew and
+port-register skew got worse, and the record gives the cause of each.
 
 ## Targets and results
 
-All figures come from the clean-checkout `make signoff` of commit
-8bcbf2e: A0's from the whole `signoff run` on routed database 14 and
-the project's own checks on its extraction
-(`runs/drt_14_clean_checkout.rst`), B0's from the whole `signoff run` of
-`signoff/prw_b0.toml` on ECO 05 and the same checks on B0's extraction
-(`runs/eco_05_b0_on_database_14.rst`).
+A0's figures come from the clean-checkout `make signoff` of commit
+7ea9ba6: the flow and the whole `signoff run` on routed database 15
+(`runs/drt_15_clean_checkout.rst`). The project's own checks had not
+run on database 15 when this table was written, so the rows of clock
+slew, flop skew, macro clock lead, SLVT share, hold-buffer area, scan
+and the B0 gap still give database 14's figures, as do the bench rows
+(the bench passed again on commit 7ea9ba6 with the same figures). B0's
+figures are those of ECO 05 on database 14 (`make signoff` of commit
+8bcbf2e, `runs/eco_05_b0_on_database_14.rst`), since the B0 ECO on
+database 15 had not finished.
 
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
@@ -128,36 +126,38 @@ the project's own checks on its extraction
 | Testbench runs | all pass | 16 of 16 items | 16 of 16 items | met |
 | Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL | met |
 | Mutants caught | 85% and 70% (control) | 100% and 90% | same RTL | met |
-| Synthesized cells | 150,000 at most | 121,571 | same netlist | met |
+| Synthesized cells | 150,000 at most | 122,059 | same netlist as database 14's A0 (ECO 05) | met |
 | Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 157,960 without taps | 1,517 added by the ECO | planned size corrected |
-| Global placement | converged | finished at iteration 1,034 | frozen | met |
-| Setup WNS at placement | -50 ps or better | -19.8 ps, 311 endpoints (TNS -2.1 ns) | frozen | met |
-| Setup WNS, routed, SS | 0 ps or better | -83.6 ps, 1,338 endpoints (TNS -34.7 ns) | -160.2 ps, 1,492 endpoints (TNS -43.9 ns) | missed |
-| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -3.6 ps at FF, 5 endpoints, both modes | +0.6 ps, passed in both modes at every corner | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 365.2 ps at SS, 86 pins | 170.1 ps at SS, 505 pins over 100 ps | missed |
+| Global placement | converged | finished at iteration 1,108 | frozen | met |
+| Setup WNS at placement | -50 ps or better | +0.3 ps, none failing | frozen | met |
+| Setup WNS, routed, SS | 0 ps or better | -47.8 ps, 230 endpoints (TNS -2.5 ns) | -160.2 ps, 1,492 endpoints (TNS -43.9 ns) | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -9.1 ps at FF on 16 endpoints and -2.4 ps at TT on 4, both modes | +0.6 ps, passed in both modes at every corner | missed |
+| Data slew | at most 150 ps (B0 100 ps) | 506.3 ps at SS, 240 pins | 170.1 ps at SS, 505 pins over 100 ps | missed |
 | Clock slew at every tree pin | at most 80 ps | 65.0 ps at SS, 56.8 ps at TT, 53.8 ps at FF | 64.7 ps at SS, 56.6 ps at TT, 53.5 ps at FF (frozen tree) | met |
 | Register clock slew at TT | at most 60 ps | 27.0 ps | 26.5 ps | met |
-| Port-register skew | at most 50 ps | 41.2 ps (clocks check passed) | 40.5 ps (clocks check passed, frozen tree) | met |
+| Port-register skew | at most 50 ps | 82.7 ps at SS, 368 port registers over (clocks check failed) | 40.5 ps on database 14's tree (clocks check passed) | missed |
 | Flop skew | about 50 ps planned | 90.1 ps at SS, 60.9 ps at FF | 90.9 ps at SS, 61.7 ps at FF (frozen tree) | missed |
 | Macro clock lead at FF | 40 to 60 ps | 6 of 24 macros inside | 6 of 24 macros inside (frozen tree) | missed |
 | SLVT share | at most 28% | 6.40% of cells | 6.34% of cells | met |
 | Hold-buffer area | under 10% | 2.82% (8,284 cells) | 2.85% (8,377 cells) | met |
-| Utilization | 56% | 60.8% routed (cells, taps and macros), over the check's 60% | not measured | missed |
+| Utilization | 56% | 60.9% routed (cells, taps and macros), over the check's 60% | not measured | missed |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
 | Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
-| Global route overflow | none | 146 tracks at the main route, 164 after the repair | none at the ECO's route | missed |
+| Global route overflow | none | 218 tracks at the main route, 405 after the repair | none at the ECO's route | missed |
 | Detailed routing | no violation | none after pass 8; routing check passed | none after pass 5; routing check passed | met |
 | DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows) | met |
 | LVS | no open or short | clean | clean | met |
-| Static IR drop | at most 3% per rail | 2.39% on VDD and 2.40% on VSS | 2.38% on VDD and 2.39% on VSS | met |
-| Power (sign-off workload, TT) | none set | 249.2 mW (140.9 mW of it in the macros) | 249.4 mW | measured |
+| Static IR drop | at most 3% per rail | 2.62% on VDD and 2.31% on VSS | 2.38% on VDD and 2.39% on VSS | met |
+| Power (sign-off workload, TT) | none set | 250.3 mW | 249.4 mW | measured |
 | B0 gap | about 2,000 cells | 1,346 cells predicted (43 hold delay cells, 1,303 data nets) | 1,706 added or resized | met |
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 1,706 (1,517 added, 189 resized), and 114 moved against 1,580 | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
 CI (`make ci`) passed in 780 s (13 min) on commit 6285857 on this
 machine, with 6 cores and no other run, within the 20 minutes aimed
-at, and in 854 s on commit 30b863a beside a sign-off run. Its global
+at, in 854 s on commit 30b863a beside a sign-off run, and in
+1,433 s on commit 7ea9ba6 beside the global placement of a sign-off
+run on 8 threads, over the 20 minutes. Its global
 placement took 484 s of that and converged at iteration 1,409, and the
 early sign-off run and the scan shift simulation run beside it on the
 first placement pass. On commit 8f7cc01
@@ -233,8 +233,9 @@ Known weaknesses:
   1,034 on databases 13 and 14), but on the RTL of commit 30b863a it
   diverged again and went back to a snapshot at 22.3% overflow. With
   the second pass at 25% overflow that netlist converges
-  (`runs/grt_14_staging_write_select.rst`); three netlists do not show
-  this to be a cure.
+  (`runs/grt_14_staging_write_select.rst`), and so did the netlist of
+  commit 7ea9ba6 (iteration 1,108, database 15); two netlists do not
+  show this to be a cure.
 - Databases 12 and 13 share the floorplan and the flow but for the
   output FIFO's spare select and the end of the routability rounds, yet
   their main global routes read -75.7 and -116.9 ps before repair. The
@@ -250,24 +251,26 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure, from database 14 and
-ECO 05.
+Each row of `signoff/pending`, with its figure, from database 15 for
+A0 and from ECO 05 (database 14) for B0.
 
-- `prw:slack`: setup -83.6 ps at SS (1,338 endpoints), hold -3.6 ps at
-  FF (5 endpoints), after seven attempts (databases 05, 06 and 08, the
-  routed ECO of detailed route 07, databases 09, 12, 13 and 14).
-- `prw:electrical`: 86 data pins over 150 ps at SS, worst 365.2 ps on a
-  260 um net from the planner to the payload selects.
-- `prw:rtl` (a fault of the check): 10,016 of 19,013 registers read as
-  different from the RTL.
+- `prw:slack`: setup -47.8 ps at SS (230 endpoints), hold -9.1 ps at FF
+  (16 endpoints) and -2.4 ps at TT, after eight attempts (databases 05,
+  06 and 08, the routed ECO of detailed route 07, databases 09, 12 and
+  13, 14 and 15).
+- `prw:electrical`: 240 data pins over 150 ps at SS, worst 506.3 ps on
+  a clock-gate enable net of the intake.
+- `prw:clocks`: port-register skew 82.7 ps at SS against 50 ps.
+- `prw:rtl` (a fault of the check, run again on database 15): 10,042 of
+  19,014 registers read as different from the RTL.
 - `placed_cells`: the planned size corrected to about 125,000
   synthesized cells against the requirements' 50,000.
 - `clock_tree`: flop skew 90.1 ps at SS, 18 of 24 macros outside their
-  window at FF.
-- `check_floorplan`: 60.8% utilization on the routed database against
+  window at FF (database 14; not yet measured on database 15).
+- `check_floorplan`: 60.9% utilization on the routed database against
   the check's 60%.
 - `macro_power`: the locked macro power is added to the views' own 2.8
-  mW per macro (249.2 mW in all).
+  mW per macro (250.3 mW in all).
 - `prw_b0:slack`: setup -160.2 ps at SS (1,492 endpoints).
 - `prw_b0:electrical`: 505 data pins over 100 ps at SS, worst 170.1 ps.
 - `prw_b0:rtl` (a fault of the check): as on A0.
