@@ -214,15 +214,57 @@ The slew repair costs 33 ps of setup on its estimate, as on ECO 05, but
 the hold repair, which runs with `-allow_setup_violations`, now takes
 setup from -78.4 to -190.2 ps. On database 14 the same step left setup
 unchanged. Which of the 222 hold buffers sit on the failing setup paths
-was not traced. B0's route, its sign-off run and its checks had not
-finished when this record was written.
+was not traced. The route then took 51 min, and B0's whole sign-off
+run reads::
 
-Not run
--------
+   B0 ECO: 1723 cells added, 251 resized, 158 moved, 0 removed, of 169918 A0 cells
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.19623 ns (at least 0), g_lane[0].u_rotator.lane_dest[4]$_DFF_P_/QN to u_out_fifo.g_quarter[1].u_fifo_ram.write_data[6]$_DFF_P_/D; 1301 of 42434 endpoints miss
+           fail hold/func/FF: -0.000976 ns (at least 0); 3 of 42430 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 504 pins over; worst place54466/A 0.3231 ns (at most 0.1)
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.081677 ns (at most 0.05); 389 of 5707 port registers over
+   SIGNOFF FAIL prw_b0 (not signed off): 25 passed; failed: clocks; open: rtl, slack, electrical
 
-- The project's own checks on the routed database (`make
-  check-floorplan`, `check-clock-slew`, `check-clock-tree`, `check-vt`,
-  `check-hold-buffers`, `b0-gap`, `scan-sim`, `x-check`) had not run
-  when this record was written, since `make signoff` starts them after
-  A0's sign-off run.
-- `make handoff` was not run on this database.
+B0 took 1,974 cells against the cap of 3,000 and moved 158, but its
+setup is worse than ECO 05's (-196.2 against -160.2 ps), and A0's tree
+carries the port skew into it.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on the routed database
+     - Database 14
+     - Database 15
+   * - clock slew, SS / TT / FF (`make check-clock-slew`)
+     - 65.0 / 56.8 / 53.8 ps, passed
+     - 82.8 / 79.1 / 78.5 ps, 2 pins over 80 ps at SS, failed
+   * - flop skew at SS / FF (`make check-clock-tree`)
+     - 90.1 / 60.9 ps
+     - 143.7 / 113.3 ps
+   * - macros inside their window at FF
+     - 6 of 24
+     - 9 of 24
+   * - utilization (`make check-floorplan`)
+     - 60.8%
+     - 60.9%, over the check's 60%
+   * - SLVT share, hold-buffer area
+     - 6.40%, 2.82%
+     - 5.73%, 2.79%, passed
+   * - B0 gap (`make b0-gap`)
+     - 1,346 cells
+     - 1,560 cells, passed
+   * - scan shift simulation, x-check
+     - 16 of 16, passed
+     - 16 of 16, passed
+
+The two clock pins over 80 ps at SS are the inputs of the leaf buffers
+`clkbuf_leaf_41` and `clkbuf_leaf_42`, the same leaves as the hold
+misses in payload bank 6. The latest flop is the output FIFO's
+`spare_data[460]`, the same register that leads the port skew, so the
+tree's late branch into the FIFO's spare registers is the next cause to
+trace. `make handoff` was not run on this database.

@@ -657,3 +657,12 @@ its record gives at FF. TNS is in ns.
      - none after pass 8; LVS clean, DRC passed
      - 21,463
      - drt_15_clean_checkout.rst
+   * - eco 06
+     - the B0 ECO on routed database 15 inside its `make signoff`: repair, route, a whole B0 sign-off run with `--record` and B0's own checks
+     - -196.2 (sign-off, SS)
+     - -41.0 (sign-off, SS)
+     - -1.0 (sign-off, FF, 10 ps uncertainty)
+     - none (route of the data nets)
+     - LVS clean, DRC passed
+     - 1,974 cells added or resized
+     - drt_15_clean_checkout.rst

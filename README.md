@@ -15,10 +15,8 @@ transition limit.
 
 The design is **not signed off**. The latest `make signoff NUM_CORES=8`
 ran on a clean checkout of commit 7ea9ba6
-(`runs/drt_15_clean_checkout.rst`), and A0 is routed database 15. Its
-B0 ECO was still running when this page was written, so the latest B0
-is ECO 05 on database 14 (`runs/eco_05_b0_on_database_14.rst`). The
-function targets are met, the outline is frozen, and the static drop
+(`runs/drt_15_clean_checkout.rst`): A0 is routed database 15, and B0
+is the B0 ECO on it (ECO 06, in the same record). The function targets are met, the outline is frozen, and the static drop
 passes (2.62% on VDD and 2.31% on VSS, against 3%).
 
 A0's whole `signoff run` on database 15 passes equivalence, the bench,
@@ -35,16 +33,19 @@ registers). The port skew had no pending row, so the verdict reads
 SIGNOFF FAIL; the row is now listed. The project's own check of the
 floorplan reads 60.9% utilization against its 60%.
 
-B0 (ECO 05 on database 14) passes equivalence with A0's netlist, every
-frozen item, the bench, LVS, DRC, the routing check, the clocks check
-and hold with 10 ps of uncertainty in both modes, with 1,706 cells
-against the cap of 3,000. It misses setup at SS by 160.2 ps and data
-slew on 505 pins over 100 ps. On database 15 the ECO's repair reads
--190.2 ps on its estimate after its hold repair, which runs with
-`-allow_setup_violations` (the record of database 15). The hand-off
-views of both revisions were last built by `make handoff` on database
-14 and ECO 05. `signoff/pending` lists every open item with its figure
-and cause, and Listed misses below names each one.
+B0 (ECO 06) took 1,974 cells against the cap of 3,000 and moved 158.
+Its whole `signoff run` misses setup at SS by 196.2 ps on 1,301
+endpoints, since its hold repair, which runs with
+`-allow_setup_violations`, took setup from -78.4 to -190.2 ps on its
+estimate; it misses data slew on 504 pins over 100 ps, hold at FF by
+1.0 ps on 3 endpoints, and port-register skew (81.7 ps) on A0's frozen
+tree. Its verdict is SIGNOFF FAIL on the port skew. The project's own
+checks on database 15 read flop skew 143.7 ps at SS, 9 of 24 macros
+inside their window, 2 clock pins at 82.8 ps at SS and 60.9%
+utilization, and the B0 gap predicts 1,560 cells and passes. The
+hand-off views were last built by `make handoff` on database 14 and
+ECO 05. `signoff/pending` lists every open item with its figure and
+cause, and Listed misses below names each one.
 
 Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
 ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous release.
@@ -59,13 +60,13 @@ table below but utilization and flop skew.
 | Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns | -83.6 ps, 1,338 endpoints, TNS -34.7 ns | -47.8 ps, 230 endpoints, TNS -2.5 ns |
 | Hold WNS at FF | -26.6 ps, 554 endpoints | -7.6 ps, 52 endpoints (both modes) | -3.6 ps, 5 endpoints (both modes) | -9.1 ps, 16 endpoints (both modes) |
 | Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 157, worst 375.2 ps | 86, worst 365.2 ps | 240, worst 506.3 ps |
-| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) | not yet measured |
+| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) | 82.8 ps, 2 pins over (79.1 at TT, 78.5 at FF) |
 | Port-register skew | 71.6 ps at SS | 49.5 ps | 41.2 ps | 82.7 ps |
-| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps | not yet measured |
-| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 | not yet measured |
-| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% | not yet measured |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps | 143.7 / 113.3 ps |
+| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 | 9 of 24 |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% | 5.73%, 2.79% |
 | Utilization, routed | 59.4% | 60.1% | 60.8% | 60.9% |
-| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) | not yet measured |
+| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) | 1,560 cells |
 | Global route overflow before detailed routing | 869 tracks | 106 tracks | 164 tracks | 405 tracks |
 | Router markers, LVS, DRC | 6; 3 shorts; 8 markers | none; clean; passed | none; clean; passed | none; clean; passed |
 
@@ -107,15 +108,12 @@ port-register skew got worse, and the record gives the cause of each.
 ## Targets and results
 
 A0's figures come from the clean-checkout `make signoff` of commit
-7ea9ba6: the flow and the whole `signoff run` on routed database 15
-(`runs/drt_15_clean_checkout.rst`). The project's own checks had not
-run on database 15 when this table was written, so the rows of clock
-slew, flop skew, macro clock lead, SLVT share, hold-buffer area, scan
-and the B0 gap still give database 14's figures, as do the bench rows
-(the bench passed again on commit 7ea9ba6 with the same figures). B0's
-figures are those of ECO 05 on database 14 (`make signoff` of commit
-8bcbf2e, `runs/eco_05_b0_on_database_14.rst`), since the B0 ECO on
-database 15 had not finished.
+7ea9ba6: the flow, the whole `signoff run` on routed database 15 and
+the project's own checks (`runs/drt_15_clean_checkout.rst`), except
+where a cell names database 14. B0's column is still ECO 05 on
+database 14 (`runs/eco_05_b0_on_database_14.rst`) except the rows of
+setup, slew and port skew; ECO 06's other figures are in the record of
+database 15.
 
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
@@ -130,16 +128,16 @@ database 15 had not finished.
 | Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 157,960 without taps | 1,517 added by the ECO | planned size corrected |
 | Global placement | converged | finished at iteration 1,108 | frozen | met |
 | Setup WNS at placement | -50 ps or better | +0.3 ps, none failing | frozen | met |
-| Setup WNS, routed, SS | 0 ps or better | -47.8 ps, 230 endpoints (TNS -2.5 ns) | -160.2 ps, 1,492 endpoints (TNS -43.9 ns) | missed |
+| Setup WNS, routed, SS | 0 ps or better | -47.8 ps, 230 endpoints (TNS -2.5 ns) | -196.2 ps, 1,301 endpoints (ECO 06) | missed |
 | Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -9.1 ps at FF on 16 endpoints and -2.4 ps at TT on 4, both modes | +0.6 ps, passed in both modes at every corner | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 506.3 ps at SS, 240 pins | 170.1 ps at SS, 505 pins over 100 ps | missed |
-| Clock slew at every tree pin | at most 80 ps | 65.0 ps at SS, 56.8 ps at TT, 53.8 ps at FF | 64.7 ps at SS, 56.6 ps at TT, 53.5 ps at FF (frozen tree) | met |
-| Register clock slew at TT | at most 60 ps | 27.0 ps | 26.5 ps | met |
-| Port-register skew | at most 50 ps | 82.7 ps at SS, 368 port registers over (clocks check failed) | 40.5 ps on database 14's tree (clocks check passed) | missed |
-| Flop skew | about 50 ps planned | 90.1 ps at SS, 60.9 ps at FF | 90.9 ps at SS, 61.7 ps at FF (frozen tree) | missed |
-| Macro clock lead at FF | 40 to 60 ps | 6 of 24 macros inside | 6 of 24 macros inside (frozen tree) | missed |
-| SLVT share | at most 28% | 6.40% of cells | 6.34% of cells | met |
-| Hold-buffer area | under 10% | 2.82% (8,284 cells) | 2.85% (8,377 cells) | met |
+| Data slew | at most 150 ps (B0 100 ps) | 506.3 ps at SS, 240 pins | 323.1 ps at SS, 504 pins over 100 ps (ECO 06) | missed |
+| Clock slew at every tree pin | at most 80 ps | 82.8 ps at SS (2 pins over), 79.1 ps at TT, 78.5 ps at FF | 64.7 ps at SS, 56.6 ps at TT, 53.5 ps at FF (frozen tree) | met |
+| Register clock slew at TT | at most 60 ps | 23.7 ps | 26.5 ps | met |
+| Port-register skew | at most 50 ps | 82.7 ps at SS, 368 port registers over (clocks check failed) | 81.7 ps at SS on A0's frozen tree (ECO 06) | missed |
+| Flop skew | about 50 ps planned | 143.7 ps at SS, 113.3 ps at FF | 90.9 ps at SS, 61.7 ps at FF (frozen tree) | missed |
+| Macro clock lead at FF | 40 to 60 ps | 9 of 24 macros inside | 6 of 24 macros inside (frozen tree) | missed |
+| SLVT share | at most 28% | 5.73% of cells | 6.34% of cells | met |
+| Hold-buffer area | under 10% | 2.79% (8,225 cells) | 2.85% (8,377 cells) | met |
 | Utilization | 56% | 60.9% routed (cells, taps and macros), over the check's 60% | not measured | missed |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
 | Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
@@ -149,7 +147,7 @@ database 15 had not finished.
 | LVS | no open or short | clean | clean | met |
 | Static IR drop | at most 3% per rail | 2.62% on VDD and 2.31% on VSS | 2.38% on VDD and 2.39% on VSS | met |
 | Power (sign-off workload, TT) | none set | 250.3 mW | 249.4 mW | measured |
-| B0 gap | about 2,000 cells | 1,346 cells predicted (43 hold delay cells, 1,303 data nets) | 1,706 added or resized | met |
+| B0 gap | about 2,000 cells | 1,560 cells predicted (115 delay cells, 1,445 buffers or resizes) | 1,706 added or resized | met |
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 1,706 (1,517 added, 189 resized), and 114 moved against 1,580 | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
@@ -251,8 +249,8 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure, from database 15 for
-A0 and from ECO 05 (database 14) for B0.
+Each row of `signoff/pending`, with its figure, from database 15 and
+ECO 06.
 
 - `prw:slack`: setup -47.8 ps at SS (230 endpoints), hold -9.1 ps at FF
   (16 endpoints) and -2.4 ps at TT, after eight attempts (databases 05,
@@ -265,17 +263,19 @@ A0 and from ECO 05 (database 14) for B0.
   19,014 registers read as different from the RTL.
 - `placed_cells`: the planned size corrected to about 125,000
   synthesized cells against the requirements' 50,000.
-- `clock_tree`: flop skew 90.1 ps at SS, 18 of 24 macros outside their
-  window at FF (database 14; not yet measured on database 15).
+- `clock_tree`: flop skew 143.7 ps at SS, 15 of 24 macros outside their
+  window at FF, 2 clock pins at 82.8 ps at SS.
 - `check_floorplan`: 60.9% utilization on the routed database against
   the check's 60%.
 - `macro_power`: the locked macro power is added to the views' own 2.8
   mW per macro (250.3 mW in all).
-- `prw_b0:slack`: setup -160.2 ps at SS (1,492 endpoints).
-- `prw_b0:electrical`: 505 data pins over 100 ps at SS, worst 170.1 ps.
+- `prw_b0:slack`: setup -196.2 ps at SS (1,301 endpoints), hold -1.0 ps
+  at FF (3 endpoints).
+- `prw_b0:electrical`: 504 data pins over 100 ps at SS, worst 323.1 ps.
+- `prw_b0:clocks`: port-register skew 81.7 ps on A0's frozen tree.
 - `prw_b0:rtl` (a fault of the check): as on A0.
-- `b0_clock_tree`: flop skew 90.9 ps at SS, 18 of 24 macros outside
-  their window at FF, on A0's frozen tree.
+- `b0_clock_tree`: the clock-tree and clock-slew checks fail on A0's
+  frozen tree as on A0.
 
 ## Using it
 
