@@ -171,7 +171,10 @@ module prw_cmd_intake (
   assign process_busy = process_count[3] & process_count[0];
 
   assign process_errors[0] = process_opcode == 2'd3;
-  assign process_errors[1] = (process_length == 9'd0) | ((process_opcode == 2'd0 | process_opcode == 2'd2) & process_length > 9'd32);
+  assign process_errors[1] = (process_opcode != 2'd3) &
+                             ((process_length == 9'd0) |
+                              ((process_opcode == 2'd0 | process_opcode == 2'd2) & process_length > 9'd32) |
+                              (process_opcode == 2'd1 & process_length > 9'd256));
   assign process_errors[2] = (process_opcode == 2'd0 & process_offset > 9'd256) | ((process_opcode == 2'd1 | process_opcode == 2'd2) & process_end > 10'd256);
   assign process_errors[3] = process_count[3];
 

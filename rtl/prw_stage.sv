@@ -220,21 +220,26 @@ module prw_stage (
   end
 
   // RETURN CREDITS
+  // A beat written in this cycle sends its credit in the next, so that four credits cover a packet
+  // buffer that answers three cycles after the credit. The credit register therefore takes the read
+  // enables, which decide whether the beat was written, through one 4:1 mux.
   logic [4:0]              start_count_q;
   logic [2:0]              owed_q;
+  logic [3:0][2:0]         owed_total;
   logic [3:0][2:0]         owed_after;
   logic [3:0][2:0]         owed_after_q;
+  logic [3:0]              credit_after;
   logic                    start_credit;
-  logic                    credit_send;
 
   // The four starting credits go out in cycles 16 to 19 after release.
   assign start_credit = (start_count_q >= 5'd15) & (start_count_q <= 5'd18);
-  assign credit_send = start_credit | (owed_q != '0);
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       logic [1:0] read;
       read = 2'(r);
-      owed_after[r] = owed_q + 3'(wr_en[0] & ~read[0]) + 3'(wr_en[1] & ~read[1]) - 3'(!start_credit && (owed_q != '0));
+      owed_total[r] = owed_q + 3'(wr_en[0] & ~read[0]) + 3'(wr_en[1] & ~read[1]);
+      credit_after[r] = start_credit | (owed_total[r] != '0);
+      owed_after[r] = owed_total[r] - 3'(!start_credit && (owed_total[r] != '0));
     end
   end
 
@@ -288,7 +293,7 @@ module prw_stage (
         start_count_q <= start_count_q + 5'd1;
       end
       owed_after_q <= owed_after;
-      pb_rsp_credit <= credit_send;
+      pb_rsp_credit <= credit_after[rd_en];
     end
   end
 
