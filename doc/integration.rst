@@ -16,6 +16,8 @@ Clocks
   phase or frequency relation, and the tile needs none.
 - Both clocks must run whenever either reset is asserted, because each
   reset is sampled in its own clock.
+- `ring_clk` may stop while neither reset is asserted. An access in
+  progress completes when it runs again.
 - In scan shift both clock ports carry the 100 MHz shift clock.
 - The tile's Liberty models give the clock insertion delay to its
   registers. The NP balances `core_clk` so that the tile's mean register
@@ -55,7 +57,7 @@ A start-up runs as follows:
 3. The tile sends its four return credits in cycles 16 to 19 after its
    release. The packet buffer sends its request credits no earlier than
    16 cycles after its own release.
-4. `commit_ready` rises once the first request credit has arrived.
+4. `commit_ready` rises two cycles after the first request credit.
 
 Packet buffer
 -------------

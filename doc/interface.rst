@@ -8,7 +8,8 @@ tail of the packet is never read. This note gives everything that can be
 seen at the ports and registers, and is the basis of the testbench.
 
 Every transfer on a valid/ready interface happens in a cycle of `core_clk`
-in which both signals are high at the rising edge. Bytes are numbered
+in which both signals are high at the rising edge. An initiator may lower
+valid before its transfer. Bytes are numbered
 from 0, and byte `i` of a bus is bits `8*i+7` to `8*i`.
 
 Ports
@@ -287,7 +288,8 @@ reset through its own synchronizer, so the two releases can differ by a
 few cycles. Neither side may send a credit before 16 cycles after its
 own release, and the two releases must lie within 8 cycles of each
 other. Every credit is then seen by the other side. The PRW sends its
-four return credits in cycles 16 to 19 after its release.
+four return credits in cycles 16 to 19 after its release, the cycle after
+the release edge being cycle 0.
 
 Rewritten head
 --------------
@@ -407,7 +409,12 @@ All registers are 16 bits wide and reset to 0 unless stated.
    * - 0x09
      - `intake_peak`
      - read, write clears
-     - largest number of commands held in the intake buffer
+     - largest number of commands held in the intake buffer; a write clears it, and from the next cycle it follows the largest number held
+
+`commands` and `commits` count at the handshake, `dropped` and status
+bits 0 to 3 when the intake processes the command, `past_head_count` and
+bit 4 at the commit's sort, and `words_out` and `heads_out` at the
+transfer.
 
 Counters wrap at 65,536. When an event and a write that clears the
 counter fall in one cycle, the counter reads 0 afterwards. When an error
@@ -444,6 +451,9 @@ are low. `cmd_ready` is high again within five cycles after
 packet buffer sends no earlier than 16 cycles after its own release.
 Edit lists, commits in flight and
 words not yet sent are lost. The packet buffer is reset with the PRW.
+
+After `ring_rst_n` rises, the node takes flits from the fourth rising
+edge of `ring_clk`.
 
 A ring reset alone clears the ring node. A transaction in progress is
 lost and gets no response, and the master must send it again. If the

@@ -90,6 +90,10 @@ count is the 512-bit datapath: two lanes of six-level rotators with
 their select copies, the staging and macro write-data registers, and the
 FIFO pair and output registers.
 
+With `PACKER_LANES` at 1 one segment issues a cycle, so a first word of
+`s` segments leaves in cycle `7 + s`. The throughput and latency targets
+apply to two lanes.
+
 The breakdown by unit comes from a synthesis of the same RTL with the
 hierarchy kept (`make unit-cells`), which gives 132,801 cells
 because no logic is shared across unit boundaries:
@@ -426,8 +430,10 @@ There are two timing modes, `func` (`test_mode` and `scan_en` at 0) and
 `scan_en` at 0 at the shift clock, and are covered by the two modes
 together.
 
-- Setup uncertainty is 30 ps in both modes. Hold uncertainty is 5 ps in
-  A0, except 10 ps at the macro inputs, and 10 ps everywhere in B0.
+- Setup uncertainty is 30 ps in both modes. Hold uncertainty is 5 ps on
+  every clock in A0 and 10 ps in B0, and the data transition limit is
+  150 ps in A0 and 100 ps in B0. The flow's extra hold and slew margins
+  for B0 (Hold and B0 margins) are repair targets, not constraints.
 - On-chip variation is 5% each way on cells and nets. The macros have a
   typical view only, so their delays and checks take 10% each way at
   every corner.
@@ -582,6 +588,9 @@ holds the commit.
 A first word of `p` pairs therefore leaves in cycle `7 + p` as long as
 its pair `j` (counting from 0) needs no head word beyond `j`. A pair that
 needs a later word waits for it, and the words that follow wait with it.
+`p` counts issue cycles. Segments issue in plan order, two a cycle, and
+one issues alone when the pair would need two words of one staging bank
+(0 and 2, or 1 and 3).
 
 - The target case of nine segments, all in the first word, gives
   `p` = 5 and cycle 12.
@@ -1085,11 +1094,13 @@ so one such macro can cost 264 delay cells, and twelve would pass
 3,000. The second kind is the net from a frozen flip-flop to a macro
 input. An LVT `SDFHx1` reaches 100 ps at SS at about 7.6 fF, and the
 macro pin takes 5 fF of that, so beyond about 12 um of wire the net
-passes 150 ps but not 100 ps. A0 is therefore built with two margins,
-each with its reason in the constraints:
+passes 150 ps but not 100 ps. A0 is therefore built with two margins.
+They are targets of the repair on the global route, while A0's
+constraints keep 5 ps of hold uncertainty on every clock and the 150 ps
+transition limit, and nothing checks the margins after routing:
 
-- Macro input hold is closed with 10 ps of hold uncertainty at FF, in
-  both modes. With the 10% derate a macro input needs 55 ps of hold,
+- Macro input hold is repaired with 10 ps of margin at FF, in both
+  modes. With the 10% derate a macro input needs 55 ps of hold,
   and an `SDFHx1` at the pin edge gives about 30 ps at FF, so the early
   macro clock of Clocks and resets covers the rest.
 - Every net from a flip-flop to a macro input is sized for 100 ps at SS

@@ -10,7 +10,7 @@ report_tns
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The placement estimate missed the global route's setup by 90 ps on routed database 08 (-78 ps against
-# -168 ps), so slew, setup and hold are repaired again on the routes. Data nets go to 100 ps at SS and
+# -168 ps), so slew, setup and hold are repaired again on the routes. Data nets go to 90 ps at SS and
 # hold to 10 ps beyond A0's own limits, the margins that the B0 ECO needs on its frozen flops and macros.
 # The repair runs outside an incremental route, as the flow's own step does. Inside one every change is
 # routed as it is made, and the slew repair slowed to about 250 nets a minute.
