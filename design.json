@@ -32,7 +32,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=directed", "+test=random +seed=1",
-                 "+test=errors", "+test=backpressure", "+test=credits", "+test=races",
+                 "+test=errors+opcode3_status+long_delete_status", "+test=backpressure",
+                 "+test=credits+throughput_mix+throughput_inserts", "+test=races",
                  "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=both_resets"]
   },
   "spec": "doc/interface.rst",

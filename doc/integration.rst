@@ -74,10 +74,11 @@ rules:
   more than 32 beyond the requests it has received.
 - It sends no credit before 16 cycles after its own release from
   reset (see Resets for the order of the two releases).
-- To hold one commit every five cycles, it sends a waiting beat no later
-  than two cycles after the return credit that allows it. The tile has
-  four return credits, and a credit comes back two cycles after its beat
-  at the earliest.
+- To hold one commit every five cycles, it sends a waiting beat within
+  three cycles of the return credit that allows it, and beat `w` of a
+  request in cycle `q` by cycle `q + 5 + w`. The tile has four return
+  credits, and a credit comes back in the cycle after its beat is
+  written at the earliest.
 
 The latency figure assumes the fastest answer, with beat `w` at the tile
 in cycle `q + 2 + w` for a request in cycle `q`.

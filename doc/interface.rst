@@ -322,7 +322,8 @@ follows its last command more closely waits until that command is
 written to its edit-list bank, which adds up to three cycles.
 
 The throughput target assumes that the packet buffer sends a waiting
-beat within three cycles of the return credit that allows it.
+beat within three cycles of the return credit that allows it, and that
+beat `w` of a request in cycle `q` arrives by cycle `q+5+w`.
 
 Register ring
 -------------

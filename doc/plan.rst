@@ -634,7 +634,7 @@ PRW integration (Port budgets). Gate levels are counted at about
    * - `pb_*` inputs
      - north
      - 420 ps
-     - the beat into the staging wrapper registers over up to 180 um (bank decode into the write enable, data into the write-data mux, whose select is a register) and into the skid buffer, `pb_req_credit` into the credit counter, about 15 levels
+     - the beat into the staging wrapper registers over up to 180 um (bank decode into the write enable, data into the write-data mux, whose select is a register) and into the skid buffer, the beat's valid and bank into the return-credit register, `pb_req_credit` into the credit counter, about 15 levels
    * - `pb_*` outputs
      - north
      - 420 ps

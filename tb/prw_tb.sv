@@ -619,6 +619,72 @@ module prw_tb;
     end
   endfunction
 
+  // SEGMENT COUNT OF A DRAWN COMMIT
+  // The canonical plan of PRW plan (Segments), counted from the elementary intervals as the
+  // reference model plans them, for commands that all fit the head. The scoreboard's own plan
+  // (model_commit) checks the count on every commit while segments_expected is set.
+  int draw_opcode [0:7];
+  int draw_offset [0:7];
+  int draw_length [0:7];
+  int segments_expected = 0;                   // when above 0, every commit's plan must have this many
+  int segments_unexpected = 0;
+
+  function automatic int plan_segment_count(int count, int head_length);
+    int cuts [0:17];
+    int cut_count;
+    int swap;
+    int segments;
+    int group_kind;                            // -1 copy, -2 delete, else the overwrite's slot
+    int group_start;
+    int kind;
+    bit insert_here;
+    cut_count = 0;
+    cuts[cut_count++] = 0;
+    cuts[cut_count++] = head_length;
+    for (int s = 0; s < count; s++) begin
+      cuts[cut_count++] = draw_offset[s];
+      if (draw_opcode[s] != 0)
+        cuts[cut_count++] = draw_offset[s] + draw_length[s];
+    end
+    for (int i = 1; i < cut_count; i++)
+      for (int j = i; j > 0 && cuts[j - 1] > cuts[j]; j--) begin
+        swap = cuts[j];
+        cuts[j] = cuts[j - 1];
+        cuts[j - 1] = swap;
+      end
+    segments = 0;
+    group_kind = -3;
+    group_start = 0;
+    for (int i = 0; i < cut_count; i++) begin
+      if (i > 0 && cuts[i] == cuts[i - 1])
+        continue;
+      insert_here = 1'b0;
+      for (int s = 0; s < count; s++)
+        if (draw_opcode[s] == 0 && draw_offset[s] == cuts[i])
+          insert_here = 1'b1;
+      kind = -3;
+      if (cuts[i] < head_length) begin
+        kind = -1;
+        for (int s = 0; s < count; s++)
+          if (draw_opcode[s] != 0 && draw_offset[s] <= cuts[i] && cuts[i] < draw_offset[s] + draw_length[s])
+            kind = draw_opcode[s] == 1 ? -2 : s;
+      end
+      // an elementary interval joins the group before it on the same decision, with no insert between
+      if (kind != group_kind || kind == -2 || insert_here) begin
+        if (group_kind == -1)
+          segments += (cuts[i] - group_start + 63) / 64;
+        if (group_kind >= 0)
+          segments++;
+        group_kind = kind;
+        group_start = cuts[i];
+      end
+      for (int s = 0; s < count; s++)
+        if (draw_opcode[s] == 0 && draw_offset[s] == cuts[i])
+          segments++;
+    end
+    return segments;
+  endfunction
+
   // PLAN TIMING
   int plan_first_cycle = -1;                   // -1 where the plan does not fix the first word's cycle
   bit plan_first_early = 1'b0;                 // the first word holds no original byte past byte 127
@@ -848,6 +914,8 @@ module prw_tb;
           fail("more commits in flight than the scoreboard holds");
         slot = expect_tail % EXPECT_SLOTS;
         model_commit(context_number, int'(commit_length), int'(commit_handle[7:0]));
+        if (segments_expected > 0 && model_segments != segments_expected)
+          segments_unexpected++;
         for (int i = 0; i < model_length; i++)
           expect_bytes[slot][i] = model_bytes[i];
         expect_length[slot] = model_length;
@@ -1027,6 +1095,11 @@ module prw_tb;
   int pb_late_delay = 0;
   bit pb_fast = 1'b0;
   bit pb_junk = 1'b1;
+  // Cycles from a return credit to the beat that it allows: with a credit high in cycle c, a waiting
+  // beat is valid in cycle c + pb_credit_answer. 1 (the default) answers at once; a delay line of
+  // pb_credit_answer - 1 cycles on the return credits gives the rest.
+  int pb_credit_answer = 1;
+  longint pb_credit_usable [$];                // per return credit held, the first cycle it may be used
 
   bit pb_active = 1'b0;
   int pb_grants = 0;
@@ -1074,6 +1147,7 @@ module prw_tb;
       pb_grants_seen = 0;
       pb_requests = 0;
       pb_return_credits = 0;
+      pb_credit_usable.delete();
       pb_return_total = 0;
       pb_beats_sent = 0;
       pb_since_grant = 0;
@@ -1096,6 +1170,7 @@ module prw_tb;
         if (core_high_now() < 18)
           fail($sformatf("pb_rsp_credit %0d cycles after core_rst_n rose, before the PRW may send one", core_high_now()));
         pb_return_credits++;
+        pb_credit_usable.push_back(cycle + longint'(pb_credit_answer - 1));
         pb_return_total++;
         if (pb_return_total > 4 + pb_beats_sent)
           fail($sformatf("PRW granted %0d return credits for %0d beats", pb_return_total, pb_beats_sent));
@@ -1143,7 +1218,7 @@ module prw_tb;
 
       // return beats
       pick = -1;
-      if (pb_active && pb_return_credits > 0)
+      if (pb_active && pb_credit_usable.size() > 0 && pb_credit_usable[0] <= cycle)
         for (int i = 0; i < beat_queue.size(); i++)
           if (beat_queue[i].ready <= cycle) begin
             if (pick < 0 || (pb_shuffle && random_percent(40)))
@@ -1157,6 +1232,7 @@ module prw_tb;
         pb_rsp_beat <= item.beat;
         pb_rsp_data <= beat_data(item.handle, int'(item.beat));
         pb_return_credits--;
+        void'(pb_credit_usable.pop_front());
         pb_beats_sent++;
         pb_tag_left[item.tag]--;
         if (pb_tag_left[item.tag] == 0)
@@ -1974,6 +2050,7 @@ module prw_tb;
   // TEST: CREDITS
   task automatic test_credits();
     int count_before;
+    int waited;
     set_realistic();
     out_ready_percent = 100;
 
@@ -2039,9 +2116,16 @@ module prw_tb;
       for (int i = 0; i < 40; i++)
         void'(queue_commit(i, 64, random_range(0, 255), -1, -1, 0, 1'b0));
       progress_limit = 0;
-      wait_cycles(150);
+      // bound pb_late_delay (200): no late beat is sent, nor any slot freed, before it; at the target's five cycles a commit 32 slots fill by about 160
+      waited = 0;
+      while (busy_tags() != 32 && waited < pb_late_delay) begin
+        @(posedge core_clk);
+        waited++;
+      end
       if (busy_tags() != 32)
-        fail($sformatf("%0d staging slots wait for late beats, expected 32", busy_tags()));
+        fail($sformatf("%0d staging slots wait for late beats after %0d cycles, expected 32", busy_tags(), waited));
+      else
+        $display("round %0d: 32 staging slots wait for late beats after %0d cycles", round, waited);
       pb_late_delay = 0;
       wait_idle(3000);
       progress_limit = 3000;
@@ -2049,6 +2133,209 @@ module prw_tb;
     random_traffic(200, 0, 63, 6, 0, 0);
     wait_idle(30000);
     check_registers();
+  endtask
+
+  // TEST: STATUS AFTER OPCODE 3 OF LENGTH 0
+  // PRW interface (Commands): the length and range checks are not made for opcode 3, so every
+  // opcode-3 command reads bad_opcode alone, whatever its length and offset, and counts once in
+  // dropped. Each command is read on its own where the old intake set bad_length (length 0), and
+  // lengths 1 to 511 in groups, since a stray bit would stay in the sticky status.
+  task automatic test_opcode3_status();
+    logic [15:0] value;
+    int contexts [0:3];
+    int offsets [0:4];
+    int dropped;
+    int length;
+    set_realistic();
+    out_ready_percent = 100;
+    start_up();
+    clear_registers();
+    ring_read(2, value);
+    if (value != 16'h0000)
+      fail($sformatf("status %04h after writing 1f to it, expected 0000", value));
+    contexts = '{0, 17, 42, 63};
+    offsets = '{0, 5, 256, 300, 511};
+    dropped = 0;
+    for (int c = 0; c < 4; c++)
+      for (int o = 0; o < 5; o++) begin
+        void'(queue_command(command_word(3, contexts[c], offsets[o], 0), random_data()));
+        wait_idle(500);
+        dropped++;
+        ring_read(2, value);
+        $display("opcode 3, length 0, context %0d, offset %0d: status %04h", contexts[c], offsets[o], value);
+        if (value != 16'h0001)
+          fail($sformatf("status %04h after opcode 3 of length 0 at offset %0d (context %0d), expected 0001", value, offsets[o], contexts[c]));
+        ring_read(5, value);
+        if (int'(value) != dropped)
+          fail($sformatf("dropped %0d after %0d opcode-3 commands of length 0, expected %0d", value, dropped, dropped));
+        clear_status(5'h1F);
+      end
+    ring_read(4, value);
+    if (int'(value) != dropped)
+      fail($sformatf("commands %0d, expected %0d", value, dropped));
+
+    // lengths 1 to 511 at offsets that fail the range checks of the real opcodes, and some that pass
+    clear_registers();
+    length = 1;
+    for (int group = 0; group < 8; group++) begin
+      for (int i = 0; i < 64 && length <= 511; i++) begin
+        void'(queue_command(command_word(3, random_range(0, 63), random_percent(50) ? random_range(0, 511) : random_range(0, 256 - (length > 256 ? 256 : length)), length), random_data()));
+        length++;
+      end
+      wait_idle(1000);
+      ring_read(2, value);
+      $display("opcode 3, lengths up to %0d: status %04h", length - 1, value);
+      if (value != 16'h0001)
+        fail($sformatf("status %04h after opcode 3 of lengths %0d to %0d, expected 0001", value, 64 * group + 1, length - 1));
+      ring_read(5, value);
+      if (int'(value) != length - 1)
+        fail($sformatf("dropped %0d after opcode 3 of lengths 1 to %0d, expected %0d", value, length - 1, length - 1));
+      clear_status(5'h1F);
+    end
+
+    // dropped commands take no slot: the contexts' heads leave unchanged
+    for (int c = 0; c < 64; c++)
+      void'(queue_commit(c, random_commit_length(), random_range(0, 255), -1, -1, 0, 1'b0));
+    wait_idle(5000);
+    check_registers();
+  endtask
+
+  // TEST: STATUS AFTER A DELETE OVER 256 BYTES
+  // PRW interface (Commands): length over 256 for a delete sets bad_length, a delete ending past
+  // byte 256 sets bad_range, and every condition that holds sets its bit: status 06, dropped once.
+  task automatic test_long_delete_status();
+    logic [15:0] value;
+    int offsets [0:2];
+    int lengths [0:2];
+    int dropped;
+    int context_number;
+    set_realistic();
+    out_ready_percent = 100;
+    start_up();
+    clear_registers();
+    offsets = '{0, 100, 272};
+    lengths = '{257, 300, 511};
+    dropped = 0;
+    context_number = 20;
+    for (int o = 0; o < 3; o++)
+      for (int l = 0; l < 3; l++) begin
+        void'(queue_command(command_word(1, context_number, offsets[o], lengths[l]), random_data()));
+        wait_idle(500);
+        dropped++;
+        ring_read(2, value);
+        $display("delete of %0d bytes at offset %0d: status %04h", lengths[l], offsets[o], value);
+        if (value != 16'h0006)
+          fail($sformatf("status %04h after a delete of %0d bytes at offset %0d, expected 0006", value, lengths[l], offsets[o]));
+        ring_read(5, value);
+        if (int'(value) != dropped)
+          fail($sformatf("dropped %0d after %0d deletes over 256 bytes, expected %0d", value, dropped, dropped));
+        clear_status(5'h1F);
+        // the command took no slot: the commit sends the original head
+        void'(queue_commit(context_number, 256 + 20 * o + l, random_range(0, 255), -1, -1, 0, 1'b0));
+        wait_idle(1000);
+        context_number++;
+      end
+    ring_read(4, value);
+    if (int'(value) != dropped)
+      fail($sformatf("commands %0d, expected %0d", value, dropped));
+    check_registers();
+  endtask
+
+  // TEST: THROUGHPUT WITH THE PACKET BUFFER THREE CYCLES AFTER EACH CREDIT
+  // PRW interface (Timing): 200 Mpps on commits of four 8-byte inserts or overwrites whose plan has
+  // nine segments, with the packet buffer sending a waiting beat three cycles after the return credit
+  // that allows it. +pb_answer=N and +pb_latency=L change the credit answer and the beat readiness
+  // (beat w of a request in cycle q ready from cycle q+L+w) for measurements.
+  // A head of inserts alone is five output words, which leaves no slack at 200 Mpps, and a lost cycle
+  // shows on some streams only. That variant therefore measures several streams, each from its own
+  // reset and draws (+streams=N sets how many), and every stream must reach 200 Mpps.
+  task automatic test_throughput(bit inserts_only);
+    int answer;
+    int latency;
+    int streams;
+    int commits;
+    int start;
+    int first;
+    int index;
+    int redraws;
+    longint cycles;
+    logic [63:0] first_state;
+    real mpps;
+    string kind;
+    string name;
+    kind = inserts_only ? "inserts only" : "random mix";
+    answer = 3;
+    latency = 2;
+    streams = inserts_only ? 6 : 1;
+    void'($value$plusargs("pb_answer=%d", answer));
+    void'($value$plusargs("pb_latency=%d", latency));
+    if (inserts_only)
+      void'($value$plusargs("streams=%d", streams));
+    set_realistic();
+    pb_first_delay_low = latency - 1;
+    pb_first_delay_high = latency - 1;
+    pb_credit_answer = answer;
+    pb_grant_interval = 1;
+    pb_grant_limit = 32;
+    out_ready_percent = 100;
+    command_gap_percent = 0;
+    commit_gap_percent = 0;
+    commits = 3100;
+    segments_expected = 9;
+    first_state = random_state;
+
+    for (int stream = 0; stream < streams; stream++) begin
+      // A stream seeds its draws from the test's seed and its number, because the bench's random
+      // numbers also follow the design's responses and carrying them over would give each design
+      // other streams. Every stream gets the watchdog budget of a whole test.
+      random_state = first_state ^ (64'(stream) * 64'hD6E8_FEB8_6659_FD93);
+      cycle_limit = cycle + 100000;
+      start_up();
+      start = completed;
+      redraws = 0;
+      segments_unexpected = 0;
+
+      // draws
+      for (int i = 0; i < commits; i++) begin
+        forever begin
+          for (int j = 0; j < 4; j++) begin
+            draw_opcode[j] = inserts_only || random_percent(50) ? 0 : 2;
+            draw_offset[j] = random_range(1, 247);
+            draw_length[j] = 8;
+          end
+          if (plan_segment_count(4, 256) == 9)
+            break;
+          redraws++;
+        end
+        // commands run up to three commits ahead of the commit port
+        for (int j = 0; j < 4; j++) begin
+          index = queue_command(command_word(draw_opcode[j], i % 64, draw_offset[j], 8), random_data());
+          if (command_queue[command_queue.size() - 1].need_commits < i - 3)
+            command_queue[command_queue.size() - 1].need_commits = i - 3;
+          if (j == 0)
+            first = index;
+        end
+        void'(queue_commit(i % 64, 256, random_range(0, 255), -1, first, 4, 1'b0));
+      end
+      wait_idle(20 * commits + 2000);
+
+      // measurement
+      mpps = throughput(start + 150, start + 2950);
+      cycles = completion_cycle[(start + 2950) % 8192] - completion_cycle[(start + 150) % 8192];
+      name = streams > 1 ? $sformatf("%s, stream %0d of %0d", kind, stream + 1, streams) : kind;
+      $display("%s, packet buffer %0d cycles after each return credit, beat w ready from cycle q+%0d+w: %0d commits (%0d draws rejected), heads 150 to 2950 in %0d cycles, %.2f Mpps",
+        name, answer, latency, commits, redraws, cycles, mpps);
+      if (completed - start != commits)
+        fail($sformatf("%s: %0d of %0d heads left", name, completed - start, commits));
+      if (segments_unexpected > 0)
+        fail($sformatf("%s: %0d commits planned with other than nine segments", name, segments_unexpected));
+      if (mpps < 200.0)
+        fail($sformatf("%s with the packet buffer %0d cycles after each credit runs at %.2f Mpps, below 200", name, answer, mpps));
+      check_registers();
+    end
+
+    segments_expected = 0;
+    pb_credit_answer = 1;
   endtask
 
   // TEST: BUSY CONTEXTS AND RACES
@@ -2394,19 +2681,44 @@ module prw_tb;
   endtask
 
   // MAIN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", run_seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    random_state = random_state ^ (64'(run_seed) * 64'h2545_F491_4F6C_DD1D);
-    for (int i = 0; i < test_name.len(); i++)
-      random_state = random_state ^ (64'(test_name[i]) << (8 * (i % 8)));
+  // +test= names one test, or several joined by "+", run one after another from a reset each. Every
+  // test draws its random numbers from the run seed and its own name, as when it runs alone.
+  string test_names [$];
+
+  task automatic seed_random(string name);
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(run_seed) * 64'h2545_F491_4F6C_DD1D);
+    for (int i = 0; i < name.len(); i++)
+      random_state = random_state ^ (64'(name[i]) << (8 * (i % 8)));
     repeat (8)
       void'(random_word());
-    ring_phase_ns = 0.1 + 0.5 * real'(random_range(0, 7)) + real'(random_range(0, 300)) / 1000.0;
-    ring_id = 4'(random_range(0, 15));
-    $display("test %s seed %0d period %.3f ns ring phase %.3f ns ring_id %0d", test_name, run_seed, period_ns, ring_phase_ns, ring_id);
-    case (test_name)
+  endtask
+
+  task automatic default_settings();
+    pb_skew = 3;
+    pb_grant_hold = 1'b0;
+    pb_grant_interval = 1;
+    pb_grant_budget = -1;
+    pb_grant_limit = 32;
+    pb_first_delay_low = 1;
+    pb_first_delay_high = 2;
+    pb_beat_gap = 0;
+    pb_shuffle = 1'b0;
+    pb_late_delay = 0;
+    pb_fast = 1'b0;
+    pb_junk = 1'b1;
+    pb_credit_answer = 1;
+    out_ready_percent = 100;
+    out_hold_cycles = 0;
+    command_gap_percent = 0;
+    commit_gap_percent = 0;
+    commit_hold = 1'b0;
+    progress_limit = 3000;
+    timing_checks = 1'b0;
+    segments_expected = 0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "directed": test_directed();
@@ -2419,8 +2731,44 @@ module prw_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
-      default: fail($sformatf("unknown test %s", test_name));
+      "opcode3_status": test_opcode3_status();
+      "long_delete_status": test_long_delete_status();
+      "throughput_mix": test_throughput(1'b0);
+      "throughput_inserts": test_throughput(1'b1);
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", run_seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        test_names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    seed_random(test_names[0]);
+    ring_phase_ns = 0.1 + 0.5 * real'(random_range(0, 7)) + real'(random_range(0, 300)) / 1000.0;
+    ring_id = 4'(random_range(0, 15));
+    $display("test %s seed %0d period %.3f ns ring phase %.3f ns ring_id %0d", test_name, run_seed, period_ns, ring_phase_ns, ring_id);
+    for (int k = 0; k < test_names.size(); k++) begin
+      if (k > 0) begin
+        if (command_queue.size() > 0 || commit_queue.size() > 0)
+          fail($sformatf("%s left %0d commands and %0d commits queued", test_names[k - 1], command_queue.size(), commit_queue.size()));
+        command_queue.delete();
+        commit_queue.delete();
+        default_settings();
+        seed_random(test_names[k]);
+        void'(random_word());
+        void'(random_word());
+        cycle_limit = cycle + 100000;
+        $display("test %s", test_names[k]);
+      end
+      run_test(test_names[k]);
+    end
     wait_cycles(20);
     $display("%0d commits checked, %0d case files commits, %0d words", completed, cases_checked, model_words_out);
     finish_run();

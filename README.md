@@ -107,10 +107,16 @@ port-register skew got worse, and the record gives the cause of each.
 
 ## Targets and results
 
-A0's figures come from the clean-checkout `make signoff` of commit
-7ea9ba6: the flow, the whole `signoff run` on routed database 15 and
-the project's own checks (`runs/drt_15_clean_checkout.rst`), except
-where a cell names database 14. B0's cells name their ECO: ECO 06 on
+The function rows (throughput, latency, bench, coverage and mutants)
+are of the current RTL, from `signoff run --only
+lock,design,bench,coverage,mutants` on commit c03f52c with the
+testbench of the commit after it. Commit c03f52c changed the intake's
+`bad_length` term and the return credits, so databases 15 and earlier
+no longer match the RTL. The layout rows come from the clean-checkout
+`make signoff` of commit 7ea9ba6: the flow, the whole `signoff run` on
+routed database 15 and the project's own checks
+(`runs/drt_15_clean_checkout.rst`), except where a cell names database
+14. B0's cells name their ECO: ECO 06 on
 database 15, or ECO 05 on database 14
 (`runs/eco_05_b0_on_database_14.rst`) where ECO 06's figure was not
 kept.
@@ -118,6 +124,7 @@ kept.
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
 | Throughput (`bench_mpps`) | at least 200 Mpps | 206.5 Mpps | same RTL | met |
+| Throughput, packet buffer three cycles after each credit | at least 200 Mpps | 206.8 Mpps on the random mix, 200.0 on each of six inserts-only streams (the most five-word heads allow) | same RTL | met |
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | same RTL | met |
 | Latency right behind the commands | at most 19 cycles (16 plus up to 3) for a first word within byte 127 | 18 cycles on the bench's case | same RTL | met |
 | Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
