@@ -109,8 +109,7 @@ port-register skew got worse, and the record gives the cause of each.
 
 The function rows (throughput, latency, bench, coverage and mutants)
 are of the current RTL, from `signoff run --only
-lock,design,bench,coverage,mutants` on commit c03f52c with the
-testbench of the commit after it. Commit c03f52c changed the intake's
+lock,design,bench,coverage,mutants` on commit 5d6f25c. Commit c03f52c changed the intake's
 `bad_length` term and the return credits, so databases 15 and earlier
 no longer match the RTL. The layout rows come from the clean-checkout
 `make signoff` of commit 7ea9ba6: the flow, the whole `signoff run` on
@@ -129,7 +128,7 @@ kept.
 | Latency right behind the commands | at most 19 cycles (16 plus up to 3) for a first word within byte 127 | 18 cycles on the bench's case | same RTL | met |
 | Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
 | Testbench runs | all pass | 16 of 16 items | 16 of 16 items | met |
-| Line and branch coverage | 90% each | 99.85% and 99.53% | same RTL | met |
+| Line and branch coverage | 90% each | 99.86% and 99.54% | same RTL | met |
 | Mutants caught | 85% and 70% (control) | 100% and 90% | same RTL | met |
 | Synthesized cells | 150,000 at most | 122,059 | A0's netlist | met |
 | Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 157,960 without taps | 1,723 added by the ECO (ECO 06) | planned size corrected |
@@ -251,6 +250,11 @@ Known weaknesses:
   database 13 where 234 fail. The figures of databases 08 and 09 in the
   run records are from the old report.
 - Sign-off's DRC ran the kit's deck on 166 of the die's 828 windows.
+- The bench's twelve runs take 44 s together on an idle machine (60 s
+  beside a layout run), over the 40 s that sign-off asks for, since the
+  inserts-only throughput test measures six streams. Five-word heads
+  allow 200.00 Mpps at most, and the RTL before commit c03f52c lost a
+  cycle on only some streams (stream 5 of the bench's six).
 - Icarus cannot read the RTL (it refuses loop variables as indices of
   the outer dimension of packed arrays), so the four-state reset check
   runs on the synthesized netlist with the kit's cell models.
