@@ -158,13 +158,15 @@ kept.
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
 CI (`make ci`) passed in 780 s (13 min) on commit 6285857 on this
-machine, with 6 cores and no other run, within the 20 minutes aimed
-at, in 854 s on commit 30b863a beside a sign-off run, and in
-1,433 s on commit 7ea9ba6 beside the global placement of a sign-off
-run on 8 threads, over the 20 minutes. Its global
-placement took 484 s of that and converged at iteration 1,409, and the
-early sign-off run and the scan shift simulation run beside it on the
-first placement pass. On commit 8f7cc01
+machine, with 6 cores and no other run, within the 20 minutes aimed at.
+On commit 5d6f25c it passed in 1,921 s beside the global-route repair of
+a sign-off run and a mutants run of the bench, over the 20 minutes
+(bench 689 s, synthesis to global placement 1,909 s). It passed in 854 s
+on commit 30b863a beside a sign-off run, and in 1,433 s on commit
+7ea9ba6 beside the global placement of a sign-off run on 8 threads, over
+the 20 minutes. Its global placement took 484 s of that and converged at
+iteration 1,409, and the early sign-off run and the scan shift
+simulation run beside it on the first placement pass. On commit 8f7cc01
 CI took 1,094 s, and on commit 1418fc0, before those changes, 1,570 s.
 
 Known weaknesses:
