@@ -666,3 +666,12 @@ its record gives at FF. TNS is in ns.
      - LVS clean, DRC passed
      - 1,974 cells added or resized
      - drt_15_clean_checkout.rst
+   * - drt 16
+     - `make signoff NUM_CORES=8` from a clean checkout of commit c03f52c (intake status and return-credit repairs), moved to 5d6f25c (testbench and documents) during the global route repair
+     - +0.7 (placement repair), -78.9 (main global route), -37.3 (after repair)
+     - 0.0 (placement), -11.4 (main global route), -1.6 (after repair)
+     - +3.8 (after repair, estimate)
+     - converged at global placement (iteration 851), 53 tracks at the main global route, 123 after the repair
+     - detailed route under way when recorded
+     - not recorded
+     - drt_16_clean_checkout.rst

@@ -1,0 +1,71 @@
+Detailed route 16: the RTL with the intake status and return-credit repairs
+==========================================================================
+
+`make signoff NUM_CORES=8` started on a fresh checkout of commit c03f52c,
+with `build/` linked to an empty folder. Commit c03f52c is the first RTL
+change since database 15. The intake's `bad_length` term is gated by
+opcode not 3 and covers a delete over 256 bytes, and the staging tile's
+return-credit register now takes this cycle's writes through a 4:1 mux on
+the planner's read enables, so a credit goes out in the cycle after its
+beat is written instead of two cycles after. The flow and its settings
+are those of database 15.
+
+During the repair on the global route the checkout moved to commit
+5d6f25c. Its changes from c03f52c are the testbench (the status and
+three-cycle throughput tests and the credits test's window), the bench
+list in `design.json`, the documents, a comment in `flow/grt_repair.tcl`
+and the reason texts of the reset crossings. No input of the flow
+changed, so the database is that of c03f52c, and the sign-off steps ran
+with the testbench of 5d6f25c.
+
+Flow
+----
+
+Global placement converged at iteration 851 (database 15: 1,108), and
+the repair at placement ended at +0.7 ps with no failing endpoint. The
+tree step cloned 277 clock gates into 662 more, and its repair took
+setup from -151.7 to -23.8 ps and inserted 8,581 hold buffers (6,773 on
+database 15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database 15
+     - Database 16
+   * - main global route, setup WNS / TNS
+     - -92.3 ps / -21.3 ns
+     - -78.9 ps / -11.4 ns
+   * - main global route, overflowing tracks
+     - 218 (147 on M6)
+     - 53 (34 on M6)
+   * - after the repair and full route, setup WNS / TNS
+     - -67.7 ps / -1.4 ns
+     - -37.3 ps / -1.6 ns
+   * - after the repair, hold on its estimate
+     - -6.8 ps
+     - +3.8 ps
+   * - after the repair, overflowing tracks
+     - 405
+     - 123 (76 on M6)
+
+The slew repair on the global route inserted 8,530 buffers in 4,389
+nets and resized 2,295 cells in about 33 minutes, against about 2.5
+hours on database 15. The setup repair started from -114.9 ps and ended
+at -24.0 ps on its estimate, and the hold repair inserted 1,680 buffers
+to its 10 ps margin.
+
+On the main global route the new credit path (a staging read register
+through the planner's bank-free logic and read enable into
+`u_stage.pb_rsp_credit`) read -10.3 ps, about 25 levels. The worst
+paths there were the output FIFO's write data from lane 0 (-78.9 ps),
+lane 0's payload word, the enable of skid entry 2's clock-gate clones
+(-61.4 ps) and the enable of intake entry 3's clones (-52.6 ps).
+
+Detailed route
+--------------
+
+The detailed route started at 01:21 on 14 threads, spent 24 minutes in
+pin access and read 47,015 violations after its first pass (44,238 on
+database 15). This record was written while it went on, and the routed
+database's figures are not in it yet.
