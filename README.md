@@ -16,8 +16,13 @@ transition limit.
 The design is **not signed off**. The latest `make signoff NUM_CORES=8`
 ran on a clean checkout of commit 7ea9ba6
 (`runs/drt_15_clean_checkout.rst`): A0 is routed database 15, and B0
-is the B0 ECO on it (ECO 06, in the same record). The function targets are met, the outline is frozen, and the static drop
-passes (2.62% on VDD and 2.31% on VSS, against 3%).
+is the B0 ECO on it (ECO 06, in the same record). Commit c03f52c
+changed the RTL after that run (the intake's `bad_length` term and the
+return credits), so database 15 and ECO 06 no longer match the RTL.
+Database 16, the same flow on the new RTL, is recorded as far as it
+has gone in `runs/drt_16_clean_checkout.rst`. The function targets are
+met, the outline is frozen, and the static drop passes on database 15
+(2.62% on VDD and 2.31% on VSS, against 3%).
 
 A0's whole `signoff run` on database 15 passes equivalence, the bench,
 coverage and the gate-level bench, crossings, LVS, DRC on its sampled
