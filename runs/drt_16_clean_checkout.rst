@@ -65,7 +65,24 @@ lane 0's payload word, the enable of skid entry 2's clock-gate clones
 Detailed route
 --------------
 
-The detailed route started at 01:21 on 14 threads, spent 24 minutes in
-pin access and read 47,015 violations after its first pass (44,238 on
-database 15). This record was written while it went on, and the routed
-database's figures are not in it yet.
+The detailed route took 1 h 28 min on 14 threads (28.9 GB peak, 48 min
+on database 15) and reached no violation in its eighth pass::
+
+   [INFO DRT-0199]   Number of violations = 47015.
+   [INFO DRT-0199]   Number of violations = 8712.
+   [INFO DRT-0199]   Number of violations = 6636.
+   [INFO DRT-0199]   Number of violations = 195.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Sign-off
+--------
+
+`make signoff` was stopped once the flow's final report began, and A0's
+whole `signoff run` was started on 10 jobs, beside the project's own
+checks, since the B0 chain could not end within the session. Neither had
+ended when this record was written, so database 16 has no sign-off
+figure here, and B0 was not built on it. Database 15 and ECO 06 remain
+the latest signed-off figures, on the RTL before commit c03f52c.

@@ -672,6 +672,6 @@ its record gives at FF. TNS is in ns.
      - 0.0 (placement), -11.4 (main global route), -1.6 (after repair)
      - +3.8 (after repair, estimate)
      - converged at global placement (iteration 851), 53 tracks at the main global route, 123 after the repair
-     - detailed route under way when recorded
+     - none after pass 8; sign-off not ended when recorded
      - not recorded
      - drt_16_clean_checkout.rst
