@@ -80,7 +80,7 @@ on database 15) and reached no violation in its eighth pass::
 Sign-off
 --------
 
-`make signoff` was stopped once the flow's final report began, and A0's
+`make signoff` was stopped after the GDS, before its sign-off steps, and A0's
 whole `signoff run` was started on 10 jobs, beside the project's own
 checks, since the B0 chain could not end within the session. Neither had
 ended when this record was written, so database 16 has no sign-off
