@@ -80,9 +80,9 @@ on database 15) and reached no violation in its eighth pass::
 Sign-off
 --------
 
-`make signoff` was stopped after the GDS, before its sign-off steps, and A0's
-whole `signoff run` was started on 10 jobs, beside the project's own
-checks, since the B0 chain could not end within the session. Neither had
-ended when this record was written, so database 16 has no sign-off
+`make signoff` was stopped after the GDS, before its sign-off steps, and
+A0's whole `signoff run` was started on 10 jobs, beside the project's
+own checks, since the B0 chain could not end within the session. Neither
+had ended when this record was written, so database 16 has no sign-off
 figure here, and B0 was not built on it. Database 15 and ECO 06 remain
-the latest signed-off figures, on the RTL before commit c03f52c.
+the latest sign-off figures, on the RTL before commit c03f52c.
