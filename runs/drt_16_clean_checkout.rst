@@ -86,3 +86,22 @@ own checks, since the B0 chain could not end within the session. Neither
 had ended when this record was written, so database 16 has no sign-off
 figure here, and B0 was not built on it. Database 15 and ECO 06 remain
 the latest sign-off figures, on the RTL before commit c03f52c.
+
+The checks that ran to their end before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on routed database 16
+     - Result
+   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid
+     - passed
+   * - utilization (`make check-floorplan`)
+     - 60.9%, over the check's 60%, failed (database 15: 60.9%)
+   * - SLVT share (`make check-vt`)
+     - 5.50% of cells, passed
+   * - hold cells (`make check-hold-buffers`)
+     - 10,489 cells, 3.56% of the cell area, passed (database 15: 2.79%)
+   * - scan shift simulation, x-check
+     - 16 of 16 chains, passed
+
