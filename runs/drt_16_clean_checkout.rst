@@ -102,6 +102,6 @@ The checks that ran to their end before this record was written:
      - 5.50% of cells, passed
    * - hold cells (`make check-hold-buffers`)
      - 10,489 cells, 3.56% of the cell area, passed (database 15: 2.79%)
-   * - scan shift simulation, x-check
-     - 16 of 16 chains, passed
+   * - scan shift simulation (`make scan-sim`) and four-state reset check (`make x-check`)
+     - 16 of 16 chains, and no control output unknown, passed
 
