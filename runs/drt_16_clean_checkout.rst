@@ -94,8 +94,18 @@ The checks that ran to their end before this record was written:
 
    * - Check on routed database 16
      - Result
-   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid
+   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid, gate-level bench (24 of 24), macros, LVS, parasitics, corners
      - passed
+   * - sign-off: setup at SS in func
+     - -52.1 ps on 252 of 42,406 endpoints, TNS -3.14 ns, led by pb_rsp_data[331] into staging bank 0's write data (database 15: -47.8 ps on 230, -2.5 ns)
+   * - sign-off: hold in both modes at every corner
+     - passed (database 15: -9.1 ps at FF on 16 endpoints)
+   * - sign-off: data slew
+     - 313 pins over 150 ps at SS (worst 278.5 ps, lane 1's rotator data), 126 at TT and 118 at FF (worst 243.7 ps, skid entry 3's clock-gate enables); database 15: 240 pins, worst 506.3 ps
+   * - sign-off: rtl
+     - 10,035 of 19,014 registers read as different, the fault of the check listed as `prw:rtl`
+   * - clock slew at every tree pin (`make check-clock-slew`)
+     - at most 80 ps in both modes at SS, TT and FF, passed (database 15: 82.8 ps at SS)
    * - utilization (`make check-floorplan`)
      - 60.9%, over the check's 60%, failed (database 15: 60.9%)
    * - SLVT share (`make check-vt`)
