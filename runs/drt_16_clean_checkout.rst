@@ -94,7 +94,7 @@ The checks that ran to their end before this record was written:
 
    * - Check on routed database 16
      - Result
-   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid, gate-level bench (24 of 24), macros, LVS, parasitics, corners
+   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid, gate-level bench (24 of 24), macros, LVS, parasitics, corners, power, mutants
      - passed
    * - sign-off: setup at SS in func
      - -52.1 ps on 252 of 42,406 endpoints, TNS -3.14 ns, led by pb_rsp_data[331] into staging bank 0's write data (database 15: -47.8 ps on 230, -2.5 ns)
@@ -105,7 +105,7 @@ The checks that ran to their end before this record was written:
    * - sign-off: rtl
      - 10,035 of 19,014 registers read as different, the fault of the check listed as `prw:rtl`
    * - clock slew at every tree pin (`make check-clock-slew`)
-     - at most 80 ps in both modes at SS, TT and FF, passed (database 15: 82.8 ps at SS)
+     - 66.3 ps at SS, 65.0 ps at TT and 63.9 ps at FF at worst, passed (database 15: 82.8 ps at SS)
    * - utilization (`make check-floorplan`)
      - 60.9%, over the check's 60%, failed (database 15: 60.9%)
    * - SLVT share (`make check-vt`)

@@ -15,14 +15,21 @@ transition limit.
 
 The design is **not signed off**. The latest `make signoff NUM_CORES=8`
 ran on a clean checkout of commit 7ea9ba6
-(`runs/drt_15_clean_checkout.rst`): A0 is routed database 15, and B0
-is the B0 ECO on it (ECO 06, in the same record). Commit c03f52c
-changed the RTL after that run (the intake's `bad_length` term and the
-return credits), so database 15 and ECO 06 no longer match the RTL.
-Database 16, the same flow on the new RTL, is recorded as far as it
-has gone in `runs/drt_16_clean_checkout.rst`. The function targets are
-met, the outline is frozen, and the static drop passes on database 15
-(2.62% on VDD and 2.31% on VSS, against 3%).
+(`runs/drt_15_clean_checkout.rst`): A0 is routed database 15, and B0 is
+the B0 ECO on it (ECO 06, in the same record). Commit c03f52c changed
+the RTL after that run (the intake's `bad_length` term and the return
+credits), so database 15 and ECO 06 no longer match the RTL. Database
+16, the same flow on the new RTL, routed with no violation
+(`runs/drt_16_clean_checkout.rst`). Its A0 sign-off had not ended when
+the record was written: so far setup misses at SS by 52.1 ps on 252
+endpoints (TNS -3.1 ns), hold passes in both modes at every corner, 313
+data pins exceed 150 ps at SS (worst 278.5 ps), the clock slew stays
+within 80 ps (66.3 ps at SS), utilization reads 60.9%, and LVS, the
+bench, the gate-level bench, coverage, mutants, equivalence, crossings
+and power pass. B0 was not built on it. The table below and
+`signoff/pending` still give database 15 and ECO 06. The function
+targets are met, the outline is frozen, and the static drop passes on
+database 15 (2.62% on VDD and 2.31% on VSS, against 3%).
 
 A0's whole `signoff run` on database 15 passes equivalence, the bench,
 coverage and the gate-level bench, crossings, LVS, DRC on its sampled
