@@ -13,7 +13,7 @@ transition limit.
 
 ![routed database 15](doc/route.png)
 
-The design is **not signed off**. The latest `make signoff NUM_CORES=8`
+The design is **not signed off**. The last whole `make signoff NUM_CORES=8`
 ran on a clean checkout of commit 7ea9ba6
 (`runs/drt_15_clean_checkout.rst`): A0 is routed database 15, and B0 is
 the B0 ECO on it (ECO 06, in the same record). Commit c03f52c changed
