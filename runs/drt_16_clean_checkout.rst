@@ -94,7 +94,7 @@ The checks that ran to their end before this record was written:
 
    * - Check on routed database 16
      - Result
-   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid, gate-level bench (24 of 24), macros, LVS, parasitics, corners, power, mutants
+   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid, gate-level bench (24 of 24), macros, LVS, parasitics, corners, power, mutants, static IR drop, DRC
      - passed
    * - sign-off: setup at SS in func
      - -52.1 ps on 252 of 42,406 endpoints, TNS -3.14 ns, led by pb_rsp_data[331] into staging bank 0's write data (database 15: -47.8 ps on 230, -2.5 ns)
@@ -114,4 +114,8 @@ The checks that ran to their end before this record was written:
      - 10,489 cells, 3.56% of the cell area, passed (database 15: 2.79%)
    * - scan shift simulation (`make scan-sim`) and four-state reset check (`make x-check`)
      - 16 of 16 chains, and no control output unknown, passed
+   * - B0 gap (`make b0-gap`)
+     - 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes), passed (database 15: 1,560)
+   * - clock tree (`make check-clock-tree`)
+     - failed at FF; its skew and macro-window figures were not read into this record
 

@@ -25,8 +25,8 @@ the record was written: so far setup misses at SS by 52.1 ps on 252
 endpoints (TNS -3.1 ns), hold passes in both modes at every corner, 313
 data pins exceed 150 ps at SS (worst 278.5 ps), the clock slew stays
 within 80 ps (66.3 ps at SS), utilization reads 60.9%, and LVS, the
-bench, the gate-level bench, coverage, mutants, equivalence, crossings
-and power pass. B0 was not built on it. The table below and
+bench, the gate-level bench, coverage, mutants, equivalence, crossings,
+power, the static drop and DRC pass. B0 was not built on it. The table below and
 `signoff/pending` still give database 15 and ECO 06. The function
 targets are met, the outline is frozen, and the static drop passes on
 database 15 (2.62% on VDD and 2.31% on VSS, against 3%).
