@@ -294,7 +294,7 @@ B0_INPUTS = A0_ODB=$(A0_RESULTS)/6_final.odb SPEF_DIR=$(A0_SPEF_DIR) B0_SDC=$(B0
 
 .PHONY: eco
 eco: $(B0_RESULTS)/6_final.gds
-	grep -h "^B0 \|^  [A-Z].*_ASAP7_" $(B0_LOGS)/eco.log $(B0_LOGS)/route.log
+	grep -h "^B0 \|^  [A-Z].*_ASAP7_" $(B0_LOGS)/eco.log $(B0_LOGS)/route.log $(B0_LOGS)/swap.log
 
 # patch will not write through a symbolic link in the path, which build/ can be, so every patch here
 # writes to its standard output.
@@ -318,7 +318,7 @@ b0-extraction: $(B0_RESULTS)/6_final.gds
 	signoff run $(B0_CONFIG) -j 3 --only parasitics --out $(B0_EXTRACTION)
 	for corner in SS TT FF; do test -s $(B0_EXTRACTION)/parasitics/$$corner.spef || exit 1; done
 
-$(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(A0_SPEF_DIR)/FF.spef $(B0_SDC) eco/b0_eco.tcl
+$(B0_RESULTS)/5_1_grt.odb: $(A0_RESULTS)/6_final.odb $(A0_SPEF_DIR)/FF.spef $(B0_SDC) eco/b0_eco.tcl eco/eco_libs.tcl
 	mkdir -p $(B0_REPORTS) $(B0_LOGS)
 	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(NUM_CORES) eco/b0_eco.tcl \
 	  > $(B0_LOGS)/eco.log 2>&1 || { tail -20 $(B0_LOGS)/eco.log; exit 1; }
@@ -336,7 +336,13 @@ $(B0_RESULTS)/5_2_route.odb: $(B0_RESULTS)/5_1_grt.odb eco/b0_route.tcl
 	$(B0_INPUTS) /usr/bin/time -v openroad -no_init -exit -threads $(ROUTE_CORES) eco/b0_route.tcl \
 	  > $(B0_LOGS)/route.log 2>&1 || { tail -20 $(B0_LOGS)/route.log; exit 1; }
 
-$(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/5_2_route.odb eco/b0_final.tcl
+# On the routed block, the repair's threshold swaps are trimmed to the cap, and LVT cells on paths that
+# still miss setup, or driving a pin over the slew limit, take their SLVT twins, which need no new wire.
+$(B0_RESULTS)/5_3_swap.odb: $(B0_RESULTS)/5_2_route.odb $(B0_SDC) eco/b0_swap.tcl eco/eco_libs.tcl
+	$(B0_INPUTS) openroad -no_init -exit -threads $(NUM_CORES) eco/b0_swap.tcl \
+	  > $(B0_LOGS)/swap.log 2>&1 || { tail -20 $(B0_LOGS)/swap.log; exit 1; }
+
+$(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/5_3_swap.odb eco/b0_final.tcl
 	$(B0_INPUTS) openroad -no_init -exit -threads $(NUM_CORES) eco/b0_final.tcl \
 	  > $(B0_LOGS)/final.log 2>&1 || { tail -20 $(B0_LOGS)/final.log; exit 1; }
 

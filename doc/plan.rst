@@ -1145,3 +1145,24 @@ database with B0's constraints and gives:
 - The cells that B0 would add or resize for them, which must stay under
   about 2,000, leaving the rest of the 3,000 for what the gap report
   cannot see.
+
+The ECO itself (`make eco`) runs in three scripted steps on the routed
+A0 database:
+
+- `eco/b0_eco.tcl` reads sign-off's extraction of A0, repairs every
+  data net to 100 ps at SS, repairs setup on the worst path with 20 ps
+  kept for the new route, and then repairs hold with B0's uncertainty,
+  first without giving up setup and then, for the endpoints left, at
+  the cost of setup. Only new and resized cells are legalized, and only
+  their nets are routed globally.
+- `eco/b0_route.tcl` routes every data net again in detail and keeps
+  the clock wires.
+- `eco/b0_swap.tcl` extracts the routed block and settles the cells
+  whose only change is the threshold flavour. An LVT cell and its SLVT
+  twin differ only in the implant layers, so a swap needs no new wire.
+  While the ECO counts more than 2,650 added or resized cells, the
+  cells that the repair only swapped to SLVT go back to A0's cell,
+  those on the routed paths with the most slack first. The paths that still miss setup then take SLVT
+  cells, worst path first, and so do the drivers of pins over 100 ps,
+  while each swapped cell keeps 15 ps of hold slack and the ECO stays
+  under 2,950 cells.

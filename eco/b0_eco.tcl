@@ -15,33 +15,7 @@ file mkdir $results $reports
 suppress_message STA 1212
 suppress_message STA 1111
 
-# LIBERTY
-# The clock gate's arc from CLK holds under a condition, and OpenSTA passes no rising edge through it
-# where ENA or SE is tied to 1 (SE in shift). The flip-flop libraries are read from copies without it,
-# so that the gated registers are timed in both modes.
-define_corners SS FF
-file mkdir $results/liberty
-foreach corner {SS FF} {
-  foreach flavour {L R SL} {
-    foreach name [list AO_${flavour}VT_${corner}_nldm_211120.lib.gz INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz \
-        OA_${flavour}VT_${corner}_nldm_211120.lib.gz SEQ_${flavour}VT_${corner}_nldm_220123.lib \
-        SIMPLE_${flavour}VT_${corner}_nldm_211120.lib.gz] {
-      set file $lib_dir/asap7sc7p5t_$name
-      if {[string match SEQ_* $name]} {
-        set stream [open $file]
-        set text [string map {{when : "(ENA) + (!ENA * SE)";} {}} [read $stream]]
-        close $stream
-        set file $results/liberty/asap7sc7p5t_$name
-        set stream [open $file w]
-        puts -nonewline $stream $text
-        close $stream
-      }
-      read_liberty -corner $corner $file
-    }
-  }
-  read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_64x28.lib
-}
+source [file dirname [info script]]/eco_libs.tcl
 
 # DATABASE AND PARASITICS
 # Untouched nets keep sign-off's extraction, and the nets that repair splits or adds are estimated from
@@ -151,21 +125,37 @@ set ::env(MAX_ROUTING_LAYER) M7
 source $::env(FLOW_SCRIPTS)/fastroute.tcl
 
 # The resizer skips a net that case analysis holds constant, so test_mode is freed for the slew repair,
-# as in A0's repair on the global route. ECO 04 left its inverter's net at 354 ps at SS.
+# as in A0's repair on the global route. ECO 04 left its inverter's net at 354 ps at SS. A slew margin
+# of 10% took 5,039 cells on database 16, against 3,000 for the whole ECO, so none is kept here.
 unset_case_analysis [get_ports test_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
 report_figures slew
 
-# repair_timing switches the estimate to the global router on a routed block, where repair_design then
-# fails as above, so the placement estimate is set again after it. The 2 ps margin is for the new nets,
-# which are timed on the placement estimate until they are routed. Hold is the escape that B0 exists
-# for, so it is repaired even where the path's setup already fails: on routed database 06, with setup
-# at -185.6 ps, the repair otherwise stopped at -22.5 ps.
-repair_timing -hold -hold_margin 2 -allow_setup_violations -verbose
-report_figures hold
+# Setup is repaired ahead of hold, with 20 ps kept for the new route, and only on the worst path of
+# each round. Repair over every failing endpoint took 950 cells in its first 1,560 rounds on database 16
+# while the worst slack stayed near -30 ps, and the slew repair had already taken 1,731 of the 3,000.
+# Buffers that A0 placed stay, since each removed cell would count against the cap.
+repair_timing -setup -setup_margin 20 -repair_tns 0 -skip_buffer_removal -verbose
 est::set_parasitics_src placement
+report_figures setup
 
+# The 2 ps margin is for the new nets, which are timed on the placement estimate until they are routed.
+# Hold repair first keeps setup. Only the endpoints that it leaves are then repaired at the cost of
+# setup, because hold is the escape that B0 exists for. On ECO 06 a single pass that allowed setup
+# violations lost 112 ps of setup.
+repair_timing -hold -hold_margin 2 -verbose
+est::set_parasitics_src placement
+report_figures hold
+if {[sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin 2 -allow_setup_violations -verbose
+  est::set_parasitics_src placement
+  report_figures hold_forced
+}
+
+# repair_timing switches the estimate to the global router on a routed block, where repair_design then
+# fails as above, so the placement estimate is set again after it.
+est::set_parasitics_src placement
 repair_design -verbose
 report_figures final
 

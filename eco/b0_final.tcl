@@ -1,12 +1,12 @@
 # INPUTS
 set results $::env(B0_RESULTS)
 set sdc_file $::env(B0_SDC)
-foreach file [list $results/5_2_route.odb $sdc_file] {
+foreach file [list $results/5_3_swap.odb $sdc_file] {
   if {![file readable $file]} {
     error "b0_final: missing input $file"
   }
 }
-read_db $results/5_2_route.odb
+read_db $results/5_3_swap.odb
 set block [ord::get_db_block]
 
 # FILL AND SUPPLIES

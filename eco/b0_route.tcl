@@ -10,15 +10,8 @@ foreach file [list $a0_odb $results/5_1_grt.odb $sdc_file] {
 }
 
 # A0 SNAPSHOT
-set reference [odb::dbDatabase_create]
-odb::read_db $reference $a0_odb
-set start_cells {}
-foreach inst [[[$reference getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} continue
-  dict set start_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
-}
-odb::dbDatabase_destroy $reference
+source [file dirname [info script]]/a0_cells.tcl
+set start_cells [a0_cells $a0_odb]
 
 read_db $results/5_1_grt.odb
 set block [ord::get_db_block]

@@ -3,19 +3,19 @@ prw,bench_first_word_cycles,16
 prw,bench_first_word_cycles_behind_commands,18
 prw,bench_first_word_cycles_past_byte_127,19
 prw,bench_mpps,206.5
-prw,cell_area_um2,21463.5
+prw,cell_area_um2,21467.3
 prw,core_area_um2,77807.4
 prw,die_area_um2,80304.9
 prw,excepted_endpoints,632
 prw,exceptions,10
-prw,hold_slack_ns,-0.009125
+prw,hold_slack_ns,0.000382
 prw,max_delays_ns,15
 prw,period_ns,1
-prw,power_mw,250.259
-prw,setup_slack_ns,-0.04781
-prw,synth_cells,122059
-prw,timed_endpoints,86072
-prw,wire_length_um,2.07911e+06
+prw,power_mw,249.22
+prw,setup_slack_ns,-0.052085
+prw,synth_cells,123617
+prw,timed_endpoints,86016
+prw,wire_length_um,2.0244e+06
 prw_b0,bench_first_word_cycles,16
 prw_b0,bench_first_word_cycles_behind_commands,18
 prw_b0,bench_first_word_cycles_past_byte_127,19
