@@ -81,41 +81,81 @@ Sign-off
 --------
 
 `make signoff` was stopped after the GDS, before its sign-off steps, and
-A0's whole `signoff run` was started on 10 jobs, beside the project's
-own checks, since the B0 chain could not end within the session. Neither
-had ended when this record was written, so database 16 has no sign-off
-figure here, and B0 was not built on it. Database 15 and ECO 06 remain
-the latest sign-off figures, on the RTL before commit c03f52c.
+A0's whole `signoff run` was started on 10 jobs beside the project's
+own checks, since the B0 chain could not end within the session. That
+run was cut short by the end of the session, so the whole run was made
+again (`signoff run signoff/prw.toml -j 6 --record`, 1 h 41 min, on the
+checkout of commit 725d6ae, whose flow inputs are those of c03f52c). It
+ends::
 
-The checks that ran to their end before this record was written:
+   OPEN  rtl          4 of 6 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 313 pins over; worst g_lane[1].u_rotator.lane_data[448]$_DFF_P_/D 0.2785 ns (at most 0.15)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.052085 ns (at least 0), pb_rsp_data[331] to u_stage.g_bank[0].g_half[1].u_staging.write_data[75]$_DFF_P_/D; 252 of 42406 endpoints miss, by 3.14 ns in all
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.078203 ns (at most 0.05), u_out_fifo.out_data[452]$_DFFE_PP_/CLK at 0.5512, mean 0.473; 346 of 5711 port registers over
+   SIGNOFF OPEN prw (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every miss stands in `signoff/pending`, so the verdict is SIGNOFF OPEN
+(database 15 read SIGNOFF FAIL on its unlisted port skew). The worst
+setup path leaves the input buffers into an OA21 gate that drives 31 fF
+and slews at 186 ps, and the next is out_ready into the output FIFO's
+word count through 17 gates that are all SLVT already, captured 73 ps
+earlier than the port's reference register.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check on routed database 16
-     - Result
-   * - sign-off: lock, size, design, placement, structure, bench (16 of 16), coverage, equivalence (6 of 6), crossings (7 of 7), grid, gate-level bench (24 of 24), macros, LVS, parasitics, corners, power, mutants, static IR drop, DRC
-     - passed
-   * - sign-off: setup at SS in func
-     - -52.1 ps on 252 of 42,406 endpoints, TNS -3.14 ns, led by pb_rsp_data[331] into staging bank 0's write data (database 15: -47.8 ps on 230, -2.5 ns)
-   * - sign-off: hold in both modes at every corner
-     - passed (database 15: -9.1 ps at FF on 16 endpoints)
-   * - sign-off: data slew
-     - 313 pins over 150 ps at SS (worst 278.5 ps, lane 1's rotator data), 126 at TT and 118 at FF (worst 243.7 ps, skid entry 3's clock-gate enables); database 15: 240 pins, worst 506.3 ps
-   * - sign-off: rtl
-     - 10,035 of 19,014 registers read as different, the fault of the check listed as `prw:rtl`
+   * - Check
+     - Database 15
+     - Database 16
+   * - setup at SS in func
+     - -47.8 ps on 230 endpoints, TNS -2.5 ns
+     - -52.1 ps on 252 of 42,406 endpoints, TNS -3.14 ns
+   * - hold, both modes, every corner
+     - -9.1 ps at FF on 16 endpoints
+     - passed, +0.4 ps at FF
+   * - data pins over 150 ps at SS, TT, FF
+     - 240, 134, 126 (worst 506.3 ps)
+     - 313, 126, 118 (worst 278.5 ps at SS)
+   * - port-register skew at SS, TT, FF
+     - 82.7, 65.7, 55.9 ps
+     - 78.2, 62.4, 53.7 ps (346 of 5,711 registers over at SS)
    * - clock slew at every tree pin (`make check-clock-slew`)
-     - 66.3 ps at SS, 65.0 ps at TT and 63.9 ps at FF at worst, passed (database 15: 82.8 ps at SS)
+     - 82.8 ps at SS, failed
+     - 66.3 ps at SS, 65.0 at TT, 63.9 at FF, passed
+   * - flop skew at SS / FF, macros inside their window at FF (`make check-clock-tree`)
+     - 143.7 / 113.3 ps, 9 of 24
+     - 138.8 / 90.5 ps, 11 of 24, failed
    * - utilization (`make check-floorplan`)
-     - 60.9%, over the check's 60%, failed (database 15: 60.9%)
-   * - SLVT share (`make check-vt`)
-     - 5.50% of cells, passed
-   * - hold cells (`make check-hold-buffers`)
-     - 10,489 cells, 3.56% of the cell area, passed (database 15: 2.79%)
-   * - scan shift simulation (`make scan-sim`) and four-state reset check (`make x-check`)
-     - 16 of 16 chains, and no control output unknown, passed
+     - 60.9%, failed
+     - 60.9%, failed
+   * - SLVT share (`make check-vt`), hold cells (`make check-hold-buffers`)
+     - 5.73%, 2.79%
+     - 5.50%, 3.56% of the cell area (10,489 cells)
+   * - static drop on VDD / VSS
+     - 2.62% / 2.31%
+     - 2.31% / 2.28%
+   * - power at TT on the sign-off workload
+     - 250.3 mW
+     - 249.2 mW
+   * - synthesized cells, placed cells
+     - 122,059, 157,960 without taps
+     - 123,617, 161,337
    * - B0 gap (`make b0-gap`)
-     - 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes), passed (database 15: 1,560)
-   * - clock tree (`make check-clock-tree`)
-     - failed at FF; its skew and macro-window figures were not read into this record
+     - 1,560 cells
+     - 1,506 cells (100 delay cells, 1,406 buffers or resizes), passed
+   * - rtl check (listed as a fault of the check)
+     - 10,042 of 19,014 registers
+     - 10,035 of 19,014 registers, 124 of 4,536 macro inputs
 
+Lock, size, design, placement, structure, the bench (16 of 16),
+coverage, equivalence (6 of 6), crossings (7 of 7), the grid, the
+gate-level bench (24 of 24), macros, LVS, parasitics, corners, power,
+mutants, the static drop, DRC (166 of 828 windows), routing, sdc,
+constrained, exceptions and the goals pass. The scan shift simulation
+(16 of 16 chains) and the four-state reset check pass. The flow's
+figures were recorded in `runs/signoff.csv`.
+
+The B0 ECO on this database is ECO 07 (`eco_07_b0_on_database_16.rst`).

@@ -668,10 +668,10 @@ its record gives at FF. TNS is in ns.
      - drt_15_clean_checkout.rst
    * - drt 16
      - `make signoff NUM_CORES=8` from a clean checkout of commit c03f52c (intake status and return-credit repairs), moved to 5d6f25c (testbench and documents) during the global route repair
-     - +0.7 (placement repair), -78.9 (main global route), -37.3 (after repair)
-     - 0.0 (placement), -11.4 (main global route), -1.6 (after repair)
-     - +3.8 (after repair, estimate)
+     - +0.7 (placement repair), -78.9 (main global route), -37.3 (after repair), -52.1 (sign-off, SS)
+     - 0.0 (placement), -11.4 (main global route), -1.6 (after repair), -3.1 (sign-off, SS)
+     - +0.4 (sign-off, FF, both modes)
      - converged at global placement (iteration 851), 53 tracks at the main global route, 123 after the repair
-     - none after pass 8; sign-off not ended when recorded
-     - not recorded
+     - none after pass 8; LVS clean, DRC passed
+     - 21,467
      - drt_16_clean_checkout.rst

@@ -11,76 +11,55 @@ output-FIFO macros). Two revisions are planned: A0 as built, and B0, an
 ECO on A0's routed database for 10 ps of hold uncertainty and a 100 ps
 transition limit.
 
-![routed database 15](doc/route.png)
+![routed database 16](doc/route.png)
 
-The design is **not signed off**. The last whole `make signoff NUM_CORES=8`
-ran on a clean checkout of commit 7ea9ba6
-(`runs/drt_15_clean_checkout.rst`): A0 is routed database 15, and B0 is
-the B0 ECO on it (ECO 06, in the same record). Commit c03f52c changed
-the RTL after that run (the intake's `bad_length` term and the return
-credits), so database 15 and ECO 06 no longer match the RTL. Database
-16, the same flow on the new RTL, routed with no violation
-(`runs/drt_16_clean_checkout.rst`). Its A0 sign-off had not ended when
-the record was written: so far setup misses at SS by 52.1 ps on 252
-endpoints (TNS -3.1 ns), hold passes in both modes at every corner, 313
-data pins exceed 150 ps at SS (worst 278.5 ps), the clock slew stays
-within 80 ps (66.3 ps at SS), utilization reads 60.9%, and LVS, the
-bench, the gate-level bench, coverage, mutants, equivalence, crossings,
-power, the static drop and DRC pass. B0 was not built on it. The table below and
-`signoff/pending` still give database 15 and ECO 06. The function
-targets are met, the outline is frozen, and the static drop passes on
-database 15 (2.62% on VDD and 2.31% on VSS, against 3%).
+The design is **not signed off**. The last `make signoff NUM_CORES=8`
+ran its flow on a clean checkout of commit c03f52c, the current RTL,
+and built routed database 16 with no router violation
+(`runs/drt_16_clean_checkout.rst`). Its sign-off steps were stopped and
+run again after the flow, as the record describes. A0 is database 16.
 
-A0's whole `signoff run` on database 15 passes equivalence, the bench,
-coverage and the gate-level bench, crossings, LVS, DRC on its sampled
-windows, the routing check (no router marker), the grid, the drop and
-the goals. It misses setup at SS by 47.8 ps on 230 endpoints (database
-14: 83.6 ps on 1,338), led by the packet-buffer return into the staging
-write-data registers through three hold buffers on the input, hold at
-FF by 9.1 ps on 16 scan links in payload bank 6 (and at TT by 2.4 ps),
-data slew on 240 pins (worst 506.3 ps, on one clock-gate enable net of
-the intake) and, for the first time since database 08, port-register
-skew (82.7 ps at SS against 50 ps, led by the output FIFO's spare-data
-registers). The port skew had no pending row, so the verdict reads
-SIGNOFF FAIL; the row is now listed. The project's own check of the
-floorplan reads 60.9% utilization against its 60%.
+A0's whole `signoff run` reads SIGNOFF OPEN: every miss is listed in
+`signoff/pending`. It passes equivalence, the bench, coverage, mutants
+and the gate-level bench, crossings, LVS, DRC on its sampled windows,
+routing, the grid, the static drop (2.31% on VDD, 2.28% on VSS), the
+SDC checks and the goals, and hold in both modes at every corner. It
+misses setup at SS by 52.1 ps on 252 endpoints (TNS -3.1 ns), led by
+the packet-buffer return into the staging write data and by out_ready
+into the output FIFO's word count, 313 data pins over 150 ps at SS
+(worst 278.5 ps), and port-register skew (78.2 ps at SS against 50 ps).
+The project's own checks pass the clock slew (66.3 ps at SS), the SLVT
+share, the hold cells, the scan shift simulation and the four-state
+reset check, and fail utilization (60.9% against the check's 60%) and
+the clock tree (flop skew 138.8 ps at SS, 13 of 24 macros outside their
+window at FF). `make handoff-a0` built and read back A0's views.
 
-B0 (ECO 06) took 1,974 cells against the cap of 3,000 and moved 158.
-Its whole `signoff run` misses setup at SS by 196.2 ps on 1,301
-endpoints, since its hold repair, which runs with
-`-allow_setup_violations`, took setup from -78.4 to -190.2 ps on its
-estimate; it misses data slew on 504 pins over 100 ps, hold at FF by
-1.0 ps on 3 endpoints, and port-register skew (81.7 ps) on A0's frozen
-tree. Its verdict is SIGNOFF FAIL on the port skew. The project's own
-checks on database 15 read flop skew 143.7 ps at SS, 9 of 24 macros
-inside their window, 2 clock pins at 82.8 ps at SS and 60.9%
-utilization, and the B0 gap predicts 1,560 cells and passes. The
-hand-off views were last built by `make handoff` on database 14 and
-ECO 05. `signoff/pending` lists every open item with its figure and
-cause, and Listed misses below names each one.
+B0 is ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
+The scripts now repair setup before hold, and a step after the route
+changes only threshold flavours, which needs no new wire. ECO 07 has
+no sign-off figure yet, and B0's rows of `signoff/pending` still give
+ECO 06 on database 15.
 
 Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
 ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous release.
-Database 14 misses less than database 13 on every A0 figure of the
-table below but utilization and flop skew.
 
 ## Runs since the release
 
-| Figure | Database 08 (release 1.0) | Database 13 | Database 14 | Database 15 |
-|---|---|---|---|---|
-| Built by | `make signoff`, clean checkout of de9e888 | `make signoff`, clean checkout of 0b36558 | `make signoff`, clean checkout of 8bcbf2e | `make signoff`, clean checkout of 7ea9ba6 |
-| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns | -83.6 ps, 1,338 endpoints, TNS -34.7 ns | -47.8 ps, 230 endpoints, TNS -2.5 ns |
-| Hold WNS at FF | -26.6 ps, 554 endpoints | -7.6 ps, 52 endpoints (both modes) | -3.6 ps, 5 endpoints (both modes) | -9.1 ps, 16 endpoints (both modes) |
-| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 157, worst 375.2 ps | 86, worst 365.2 ps | 240, worst 506.3 ps |
-| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) | 82.8 ps, 2 pins over (79.1 at TT, 78.5 at FF) |
-| Port-register skew | 71.6 ps at SS | 49.5 ps | 41.2 ps | 82.7 ps |
-| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps | 143.7 / 113.3 ps |
-| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 | 9 of 24 |
-| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% | 5.73%, 2.79% |
-| Utilization, routed | 59.4% | 60.1% | 60.8% | 60.9% |
-| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) | 1,560 cells |
-| Global route overflow before detailed routing | 869 tracks | 106 tracks | 164 tracks | 405 tracks |
-| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | none; clean; passed | none; clean; passed | none; clean; passed |
+| Figure | Database 08 (release 1.0) | Database 13 | Database 14 | Database 15 | Database 16 |
+|---|---|---|---|---|---|
+| Built by | `make signoff`, clean checkout of de9e888 | `make signoff`, clean checkout of 0b36558 | `make signoff`, clean checkout of 8bcbf2e | `make signoff`, clean checkout of 7ea9ba6 | `make signoff` flow, clean checkout of c03f52c, sign-off steps run after it |
+| Setup WNS at SS, func | -152.6 ps, 3,191 endpoints, TNS -114.5 ns | -127.9 ps, 1,879 endpoints, TNS -74.2 ns | -83.6 ps, 1,338 endpoints, TNS -34.7 ns | -47.8 ps, 230 endpoints, TNS -2.5 ns | -52.1 ps, 252 endpoints, TNS -3.1 ns |
+| Hold WNS at FF | -26.6 ps, 554 endpoints | -7.6 ps, 52 endpoints (both modes) | -3.6 ps, 5 endpoints (both modes) | -9.1 ps, 16 endpoints (both modes) | +0.4 ps, passed |
+| Data pins over 150 ps at SS | 1,878, worst 340.1 ps | 157, worst 375.2 ps | 86, worst 365.2 ps | 240, worst 506.3 ps | 313, worst 278.5 ps |
+| Clock slew at every tree pin, SS | 114.5 ps, 18 pins over 80 ps | 67.4 ps (60.4 at TT, 58.5 at FF) | 65.0 ps (56.8 at TT, 53.8 at FF) | 82.8 ps, 2 pins over (79.1 at TT, 78.5 at FF) | 66.3 ps (65.0 at TT, 63.9 at FF) |
+| Port-register skew | 71.6 ps at SS | 49.5 ps | 41.2 ps | 82.7 ps | 78.2 ps |
+| Flop skew at SS / FF | 124.5 / 92.7 ps | 88.1 / 58.1 ps | 90.1 / 60.9 ps | 143.7 / 113.3 ps | 138.8 / 90.5 ps |
+| Macros inside their clock window at FF | 1 of 24 | 5 of 24 | 6 of 24 | 9 of 24 | 11 of 24 |
+| SLVT share, hold-buffer area | 5.65%, 2.60% | 6.14%, 2.59% | 6.40%, 2.82% | 5.73%, 2.79% | 5.50%, 3.56% |
+| Utilization, routed | 59.4% | 60.1% | 60.8% | 60.9% | 60.9% |
+| B0 gap (report of commit 50acedc) | 12,692 cells by the old report | 2,717 cells (234 hold endpoints, 2,483 data nets) | 1,346 cells (43 hold delay cells, 1,303 data nets) | 1,560 cells | 1,506 cells |
+| Global route overflow before detailed routing | 869 tracks | 106 tracks | 164 tracks | 405 tracks | 123 tracks |
+| Router markers, LVS, DRC | 6; 3 shorts; 8 markers | none; clean; passed | none; clean; passed | none; clean; passed | none; clean; passed |
 
 Between the release and database 12 the repair moved to the global
 route's parasitics (database 09, `runs/drt_09_global_route_repair.rst`),
@@ -117,20 +96,22 @@ left no failing endpoint, and sign-off's setup went from -83.6 to
 -47.8 ps and its total from -34.7 to -2.5 ns. Hold, data slew and
 port-register skew got worse, and the record gives the cause of each.
 
+Database 16 is the same flow on the RTL of commit c03f52c, which mends
+the intake's `bad_length` term and sends each return credit the cycle
+after its beat is written. Global placement converged at iteration 851.
+Setup at sign-off is 4.3 ps worse than on database 15 (-52.1 ps on 252
+endpoints), hold passes at every corner, and the clock slew, port skew
+and flop skew improved, while 73 more data pins exceed 150 ps at SS
+(worst 278.5 ps against 506.3 ps).
+
 ## Targets and results
 
 The function rows (throughput, latency, bench, coverage and mutants)
-are of the current RTL, from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 5d6f25c. Commit c03f52c changed the intake's
-`bad_length` term and the return credits, so databases 15 and earlier
-no longer match the RTL. The layout rows come from the clean-checkout
-`make signoff` of commit 7ea9ba6: the flow, the whole `signoff run` on
-routed database 15 and the project's own checks
-(`runs/drt_15_clean_checkout.rst`), except where a cell names database
-14. B0's cells name their ECO: ECO 06 on
-database 15, or ECO 05 on database 14
-(`runs/eco_05_b0_on_database_14.rst`) where ECO 06's figure was not
-kept.
+are of the current RTL, from A0's whole `signoff run` on routed
+database 16. The layout rows come from the `make signoff` flow of
+commit c03f52c, that sign-off run and the project's own checks on
+database 16 (`runs/drt_16_clean_checkout.rst`). B0's cells come from
+ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 
 | Target | Limit | A0 | B0 | Status |
 |---|---|---|---|---|
@@ -139,35 +120,35 @@ kept.
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | same RTL | met |
 | Latency right behind the commands | at most 19 cycles (16 plus up to 3) for a first word within byte 127 | 18 cycles on the bench's case | same RTL | met |
 | Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
-| Testbench runs | all pass | 16 of 16 items | 16 of 16 items | met |
+| Testbench runs | all pass | 16 of 16 items | not measured | met |
 | Line and branch coverage | 90% each | 99.86% and 99.54% | same RTL | met |
 | Mutants caught | 85% and 70% (control) | 100% and 90% | same RTL | met |
-| Synthesized cells | 150,000 at most | 122,059 | A0's netlist | met |
-| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 157,960 without taps | 1,723 added by the ECO (ECO 06) | planned size corrected |
-| Global placement | converged | finished at iteration 1,108 | frozen | met |
-| Setup WNS at placement | -50 ps or better | +0.3 ps, none failing | frozen | met |
-| Setup WNS, routed, SS | 0 ps or better | -47.8 ps, 230 endpoints (TNS -2.5 ns) | -196.2 ps, 1,301 endpoints (ECO 06) | missed |
-| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | -9.1 ps at FF on 16 endpoints and -2.4 ps at TT on 4, both modes | -1.0 ps at FF on 3 endpoints (ECO 06) | missed |
-| Data slew | at most 150 ps (B0 100 ps) | 506.3 ps at SS, 240 pins | 323.1 ps at SS, 504 pins over 100 ps (ECO 06) | missed |
-| Clock slew at every tree pin | at most 80 ps | 82.8 ps at SS (2 pins over), 79.1 ps at TT, 78.5 ps at FF | 85.0 ps at SS on 2 pins (A0's frozen tree, ECO 06) | missed |
-| Register clock slew at TT | at most 60 ps | 23.7 ps | 26.5 ps (ECO 05) | met |
-| Port-register skew | at most 50 ps | 82.7 ps at SS, 368 port registers over (clocks check failed) | 81.7 ps at SS on A0's frozen tree (ECO 06) | missed |
-| Flop skew | about 50 ps planned | 143.7 ps at SS, 113.3 ps at FF | 90.9 ps at SS, 61.7 ps at FF (ECO 05) | missed |
-| Macro clock lead at FF | 40 to 60 ps | 9 of 24 macros inside | 6 of 24 macros inside (ECO 05) | missed |
-| SLVT share | at most 28% | 5.73% of cells | 6.34% of cells (ECO 05) | met |
-| Hold-buffer area | under 10% | 2.79% (8,225 cells) | 2.85% (8,377 cells, ECO 05) | met |
+| Synthesized cells | 150,000 at most | 123,617 | A0's netlist | met |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 161,337 | not measured | planned size corrected |
+| Global placement | converged | finished at iteration 851 | frozen | met |
+| Setup WNS at placement | -50 ps or better | +0.7 ps, none failing | frozen | met |
+| Setup WNS, routed, SS | 0 ps or better | -52.1 ps, 252 endpoints (TNS -3.1 ns) | not measured | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | +0.4 ps at FF, both modes, every corner | not measured | A0 met |
+| Data slew | at most 150 ps (B0 100 ps) | 278.5 ps at SS, 313 pins over | not measured | missed |
+| Clock slew at every tree pin | at most 80 ps | 66.3 ps at SS, 65.0 ps at TT, 63.9 ps at FF | not measured | A0 met |
+| Register clock slew at TT | at most 60 ps | 30.5 ps | not measured | A0 met |
+| Port-register skew | at most 50 ps | 78.2 ps at SS, 346 port registers over (clocks check failed) | not measured | missed |
+| Flop skew | about 50 ps planned | 138.8 ps at SS, 90.5 ps at FF | A0's frozen tree | missed |
+| Macro clock lead at FF | 40 to 60 ps | 11 of 24 macros inside | A0's frozen tree | missed |
+| SLVT share | at most 28% | 5.50% of cells | not measured | met |
+| Hold-buffer area | under 10% | 3.56% (10,489 cells) | not measured | met |
 | Utilization | 56% | 60.9% routed (cells, taps and macros), over the check's 60% | not measured | missed |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
-| Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 (ECO 05) | met |
-| Global route overflow | none | 218 tracks at the main route, 405 after the repair | none at the ECO's route | missed |
-| Detailed routing | no violation | none after pass 8; routing check passed | none after pass 5; routing check passed (ECO 05) | met |
-| DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows, ECO 05) | met |
-| LVS | no open or short | clean | clean (ECO 06) | met |
-| Static IR drop | at most 3% per rail | 2.62% on VDD and 2.31% on VSS | 2.38% on VDD and 2.39% on VSS (ECO 05) | met |
-| Power (sign-off workload, TT) | none set | 250.3 mW | 250.5 mW (ECO 06) | measured |
-| B0 gap | about 2,000 cells | 1,560 cells predicted (115 delay cells, 1,445 buffers or resizes) | 1,974 added or resized (ECO 06) | met |
-| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 1,974 (1,723 added, 251 resized), and 158 moved against 1,699 (ECO 06) | met |
-| B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
+| Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | not measured | met |
+| Global route overflow | none | 53 tracks at the main route, 123 after the repair | 2 tracks at the ECO's route | missed |
+| Detailed routing | no violation | none after pass 8; routing check passed | not measured | met |
+| DRC | no class beyond a stock block's | passed (166 of 828 windows) | not measured | met |
+| LVS | no open or short | clean | not measured | met |
+| Static IR drop | at most 3% per rail | 2.31% on VDD and 2.28% on VSS | not measured | met |
+| Power (sign-off workload, TT) | none set | 249.2 mW | not measured | measured |
+| B0 gap | about 2,000 cells | 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes) | not measured | met |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | not measured | not measured |
+| B0 equivalence and frozen items | proved, unchanged | | not measured | not measured |
 
 CI (`make ci`) passed in 780 s (13 min) on commit 6285857 on this
 machine, with 6 cores and no other run, within the 20 minutes aimed at.
@@ -275,26 +256,25 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure, from database 15 and
-ECO 06.
+Each row of `signoff/pending`, with its figure. A0's rows are from
+database 16, and B0's still from ECO 06 on database 15.
 
-- `prw:slack`: setup -47.8 ps at SS (230 endpoints), hold -9.1 ps at FF
-  (16 endpoints) and -2.4 ps at TT, after eight attempts (databases 05,
-  06 and 08, the routed ECO of detailed route 07, databases 09, 12 and
-  13, 14 and 15).
-- `prw:electrical`: 240 data pins over 150 ps at SS, worst 506.3 ps on
-  a clock-gate enable net of the intake.
-- `prw:clocks`: port-register skew 82.7 ps at SS against 50 ps.
-- `prw:rtl` (a fault of the check, run again on database 15): 10,042 of
+- `prw:slack`: setup -52.1 ps at SS (252 endpoints, TNS -3.1 ns) after
+  nine attempts (databases 05, 06 and 08, the routed ECO of detailed
+  route 07, databases 09, 12 and 13, 14, 15 and 16); hold passes.
+- `prw:electrical`: 313 data pins over 150 ps at SS, worst 278.5 ps on
+  lane 1's rotator data.
+- `prw:clocks`: port-register skew 78.2 ps at SS against 50 ps.
+- `prw:rtl` (a fault of the check, run again on database 16): 10,035 of
   19,014 registers read as different from the RTL.
 - `placed_cells`: the planned size corrected to about 125,000
   synthesized cells against the requirements' 50,000.
-- `clock_tree`: flop skew 143.7 ps at SS, 15 of 24 macros outside their
-  window at FF, 2 clock pins at 82.8 ps at SS.
+- `clock_tree`: flop skew 138.8 ps at SS and 90.5 ps at FF, 13 of 24
+  macros outside their window at FF.
 - `check_floorplan`: 60.9% utilization on the routed database against
   the check's 60%.
 - `macro_power`: the locked macro power is added to the views' own 2.8
-  mW per macro (250.3 mW in all).
+  mW per macro (249.2 mW in all).
 - `prw_b0:slack`: setup -196.2 ps at SS (1,301 endpoints), hold -1.0 ps
   at FF (3 endpoints).
 - `prw_b0:electrical`: 504 data pins over 100 ps at SS, worst 323.1 ps.
@@ -316,8 +296,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan swap and stitching, placement and setup repair |
 | `make route` | the clock tree, the project's global route steps (the route with clock-net splits and the macro clock trim, then slew, setup and hold repair on its parasitics) and detailed routing |
-| `make route-eco` | the routed ECO: clock-wire splits and slew, setup and hold repair on the routed database with its extraction, then global and detailed routing (not part of `make final`, since on database 06 it ended worse, `runs/drt_07_route_eco.rst`) |
-| `make route-fix` | moves the cells out of a box at the M5 power straps next to each router marker and routes their nets again around the kept wires (not part of `make final`, since it left 184 markers on database 08; `runs/fix_01_router_markers.rst`) |
+| `make route-eco` | the routed ECO: clock-wire splits and slew, setup and hold repair on the routed database with its extraction, then global and detailed routing (not part of `make final`, since on database 06 it ended worse, `runs/drt_07_route_eco.rst`; it last ran with the scripts of commit bcb008b, on database 06) |
+| `make route-fix` | moves the cells out of a box at the M5 power straps next to each router marker and routes their nets again around the kept wires (not part of `make final`, since it left 184 markers on database 08; `runs/fix_01_router_markers.rst`; it last ran at commit 7df1dc5, on databases 06 and 08) |
 | `make final` | `make route`, fill, the final report and the GDS |
 | `make check-floorplan` | holds a placed database (`PLACED_ODB`) to the floorplan and scan targets |
 | `make scan-sim` | shifts a burst through all 16 chains of a placed database in Icarus |
@@ -329,7 +309,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME` with OpenROAD and Yosys
 | `make rtl-read` | the output FIFO alone through sign-off's `rtl` check |
 | `make route-image` | the routed picture of the final database |
 | `make signoff NUM_CORES=8` | A0's flow to GDS (placement on 8 threads, detailed routing on `ROUTE_CORES`, 14), sign-off's extraction of A0, then side by side A0's whole `signoff run` with `--record` and the project's own checks, and the B0 ECO, B0's `signoff run` with `--record` and its checks; the steps' logs are in `build/signoff/steps` |
-| `make eco` | the B0 ECO on A0's routed database and sign-off's extraction of it (`make a0-extraction`) |
+| `make eco` | the B0 ECO on A0's routed database and sign-off's extraction of it (`make a0-extraction`): slew, setup and hold repair, the route of the data nets, and the threshold swaps on the routed block |
 | `make handoff` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of A0 and B0 in `build/handoff`, each read back by the tool that uses it |
 | `make check-vt`, `check-hold-buffers`, `check-clock-slew`, `check-clock-tree`, `b0-gap`, `x-check` | the project's own checks on the final database (`x-check` on the synthesized netlist) |
 
