@@ -240,4 +240,19 @@ report_figures final
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/swap_setup.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $reports/swap_setup.rpt
 
-write_db $results/5_3_swap.odb
+# OUTPUT
+# The extraction re-encodes the wires of the block that it reads, and a GDS streamed from that block
+# lost 11 short M2 segments and broke the V1 enclosure rule at 54,252 markers of the kit's deck. The
+# cells are therefore changed in a fresh copy of the routed database, which is written instead.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $results/5_2_route.odb
+set copied 0
+foreach inst [[[$routed getChip] getBlock] getInsts] {
+  set master [[[$block findInst [$inst getName]] getMaster] getName]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$routed findMaster $master]
+    incr copied
+  }
+}
+puts "B0 swap: $copied cells changed in the routed database"
+odb::write_db $routed $results/5_3_swap.odb

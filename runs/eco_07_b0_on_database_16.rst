@@ -57,3 +57,46 @@ That is 3,444 cells, over the cap of 3,000. Of the 1,828 resized, 1,654
 changed only their threshold flavour, and the swap step after the route
 takes back as many of those as the cap needs. The global route of the
 6,899 touched nets left 2 overflowing tracks.
+
+Route
+-----
+
+The route keeps the wires of the clock nets and routes the 154,487 data
+nets again. On 10 threads, beside A0's sign-off run and for a while a
+CI run, it took 2 h 3 min (27.1 GB peak; ECO 05 took 32 minutes on 14
+threads) and left no marker and no antenna violation::
+
+   52017   5291   3008   150   7   1   1   0
+
+Threshold swaps
+---------------
+
+From `logs/asap7/prw/b0/swap.log`, timed on the step's own extraction of
+the routed block (OpenRCX with the kit's rules, as sign-off extracts)::
+
+   B0 swap routed: hold WNS -0.4 ps, setup WNS -70.3 ps, 973 slew violators
+   B0 swap: 3444 cells added or resized before the swap, 1492 of them only to SLVT
+   revert round 4: 194 cells back to A0's cell, 2650 changed, setup WNS -70.3 ps
+   swap round 2: setup WNS -55.2 ps, 6 cells swapped below -45.2 ps
+   swap round 4: setup WNS -55.2 ps, 297 cells swapped below 10.0 ps
+   slew: 76 drivers swapped
+   B0 swap: 794 cells back to A0's cell, 382 swapped to SLVT, 0 undone for hold, 2950 cells added or resized
+   B0 swap final: hold WNS -0.4 ps, setup WNS -55.2 ps, 902 slew violators
+
+Putting 794 cells back to LVT cost nothing at the worst path (-70.3 ps
+before and after), so most of the repair's threshold swaps had been made
+on paths that the later swaps of the same repair mended. The worst path
+after the route is packet-buffer data into staging bank 0's write data
+again (-55.2 ps), and the first swaps took it from -70.3 ps. The cap was
+reached in the fourth round, with every path under 10 ps open to swaps.
+
+The route left 973 pins over 100 ps, against 33 on the repair's
+estimate. Swapping their drivers to SLVT brought only 71 of them under
+the limit. The worst are two placement buffers and a gate at 290 to 293 ps,
+on nets that the new route laid long.
+
+The report lines between the rounds are not all sound. After a round of
+swaps, OpenSTA's worst slack read -1,284.1 ps and -1,196.8 ps once each,
+and -55.2 ps again at the next query with no change between. Round 5
+took its window from the false figure and swapped nothing, which cost
+nothing here, since the cap had been reached in round 4.
