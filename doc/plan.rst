@@ -1165,4 +1165,7 @@ A0 database:
   those on the routed paths with the most slack first. The paths that still miss setup then take SLVT
   cells, worst path first, and so do the drivers of pins over 100 ps,
   while each swapped cell keeps 15 ps of hold slack and the ECO stays
-  under 2,950 cells.
+  under 2,950 cells. The swaps are written into a fresh copy of the
+  routed database, since the extraction re-encodes the wires of the
+  block that it reads, and the GDS streamed from that encoding fails
+  the deck.

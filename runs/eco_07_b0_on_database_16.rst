@@ -100,3 +100,33 @@ swaps, OpenSTA's worst slack read -1,284.1 ps and -1,196.8 ps once each,
 and -55.2 ps again at the next query with no change between. Round 5
 took its window from the false figure and swapped nothing, which cost
 nothing here, since the cap had been reached in round 4.
+
+GDS
+---
+
+The first B0 sign-off run on this ECO failed DRC and LVS on its GDS,
+with classes that no stock block has::
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 10.143 um, ...
+   FAIL  drc          2 of 8 items passed
+           fail rule/V1.M2.EN.2: 54252 of 'enclosure of V1 by M2 on one side : 5nm' ...
+           fail rule/M3.S.6: 3101 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The swap step had written the block that it had extracted, and the
+extraction re-encodes every wire as one path through its vias. The DEF
+written from it held each net as a few long paths instead of one path
+per segment (1.4 million lines of nets against 4.5 million for A0).
+KLayout's DEF reader warned that it joined 11 of those paths, each
+ending in a 3 nm M2 stub with no extension (net `_002462_` at x =
+128.817 to 128.820 um, for one), and those are the 11 shapes that the
+GDS check reports as missing, though the neighbouring M2 still covers
+each point. The enclosure and spacing markers were not traced one by
+one, but they are new with this encoding. The step now changes the
+cells in a fresh copy of the routed database (commit c4a7458). The DEF
+of the rebuilt B0 holds one path per segment again (4.4 million lines),
+and KLayout reported no joined path. The swaps are the same: 1,176
+cells differ from the routed database, which are the 794 put back and
+the 382 swapped. The first run had passed bench, equivalence, coverage,
+mutants, placement, frozen, crossings, the gate-level bench, the grid
+and power before it was stopped, and it gave no timing figure.
