@@ -130,3 +130,57 @@ cells differ from the routed database, which are the 794 put back and
 the 382 swapped. The first run had passed bench, equivalence, coverage,
 mutants, placement, frozen, crossings, the gate-level bench, the grid
 and power before it was stopped, and it gave no timing figure.
+
+Sign-off
+--------
+
+B0's whole `signoff run` (`signoff/prw_b0.toml`, `--record`, 11 jobs)
+ran on the rebuilt GDS, beside B0's extraction (`--only parasitics`)
+and B0's own checks on it. Its failing items::
+
+   OPEN  slack        33 of 36 items passed
+           fail setup/func/SS: -0.055597 ns (at least 0), pb_rsp_data[307] to u_stage.g_bank[0].g_half[1].u_staging.write_data[51]$_DFF_P_/D; 42 of 42406 endpoints miss, by 0.5528 ns in all
+           fail hold/func/FF: -0.000352 ns (at least 0), g_lane[0].u_rotator.lane_data[499]$_DFF_P_/QN to u_stage.g_bank[0].g_half[1].u_staging.write_data[177]$_DFF_P_/SI; 2 of 42402 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 902 pins over; worst place54664/A 0.293 ns (at most 0.1)
+   OPEN  rtl          4 of 6 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 06 (database 15)
+     - ECO 07 (database 16)
+   * - cells added or resized, moved
+     - 1,974, 158
+     - 2,950 (1,616 added, 1,334 resized), 184
+   * - setup at SS, func
+     - -196.2 ps, 1,301 endpoints, TNS -41.0 ns
+     - -55.6 ps, 42 endpoints, TNS -0.55 ns
+   * - hold, 10 ps uncertainty
+     - -1.0 ps at FF on 3 endpoints
+     - -0.4 ps at FF on 2 endpoints
+   * - data pins over 100 ps, SS / TT / FF
+     - 504 / 39 / 26, worst 323.1 ps
+     - 902 / 145 / 88, worst 293.0 ps
+   * - clock slew at SS, register pins at TT
+     - 85.0 ps
+     - 65.3 ps, 30.2 ps
+   * - flop skew at SS / FF, macros in window
+     - A0's tree
+     - 137.7 / 89.5 ps, 10 of 24
+   * - SLVT share, hold-buffer area
+     - not kept
+     - 6.18%, 3.60%
+   * - scan shift simulation
+     - 16 of 16
+     - 16 of 16
+
+Setup is close to A0's (-52.1 ps) instead of 144 ps worse. What remains
+is the packet-buffer path that A0 misses too, and out_ready into the
+output FIFO's word count, which is SLVT throughout. The slew limit is
+missed on more pins than with ECO 06, because the repair's estimate (33
+pins over) does not hold once every data net is routed again. A second
+slew repair on the routed extraction, with a route of the nets that it
+touches, was not run, and the threshold swaps had already reached the
+cap of 3,000 cells.

@@ -35,10 +35,19 @@ the clock tree (flop skew 138.8 ps at SS, 13 of 24 macros outside their
 window at FF). `make handoff-a0` built and read back A0's views.
 
 B0 is ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
-The scripts now repair setup before hold, and a step after the route
-changes only threshold flavours, which needs no new wire. ECO 07 has
-no sign-off figure yet, and B0's rows of `signoff/pending` still give
-ECO 06 on database 15.
+The ECO now repairs setup before hold, and a step after the route
+changes only threshold flavours, which needs no new wire. It adds or
+resizes 2,950 cells against the cap of 3,000. B0's whole `signoff run`
+passes equivalence with A0's netlist, every frozen item, the bench and
+the gate-level bench, LVS, DRC on its sampled windows and the static
+drop. It misses setup at SS by 55.6 ps on 42 endpoints (TNS -0.55 ns,
+against -196.2 ps on 1,301 endpoints for ECO 06), led by the same
+packet-buffer path as A0, hold at FF by 0.4 ps on 2 scan links, and
+902 data pins over 100 ps at SS (worst 293.0 ps), which the new route
+of every data net laid longer than the repair's estimate. B0's own
+checks pass the clock slew (65.3 ps at SS), the SLVT share (6.18%), the
+hold cells (3.60% of the cell area) and the scan shift simulation, and
+fail the clock tree on A0's frozen tree.
 
 Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
 ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous release.
@@ -120,35 +129,35 @@ ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 | First-word latency (`bench_first_word_cycles`) | at most 16 cycles | 16 cycles | same RTL | met |
 | Latency right behind the commands | at most 19 cycles (16 plus up to 3) for a first word within byte 127 | 18 cycles on the bench's case | same RTL | met |
 | Latency, first word past byte 127 | reported | 19 cycles | same RTL | outside the target |
-| Testbench runs | all pass | 16 of 16 items | not measured | met |
+| Testbench runs | all pass | 16 of 16 items | 16 of 16 items | met |
 | Line and branch coverage | 90% each | 99.86% and 99.54% | same RTL | met |
 | Mutants caught | 85% and 70% (control) | 100% and 90% | same RTL | met |
 | Synthesized cells | 150,000 at most | 123,617 | A0's netlist | met |
-| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 161,337 | not measured | planned size corrected |
+| Placed cells | about 50,000 planned, corrected to about 125,000 synthesized | 161,337 | 1,616 added by the ECO | planned size corrected |
 | Global placement | converged | finished at iteration 851 | frozen | met |
 | Setup WNS at placement | -50 ps or better | +0.7 ps, none failing | frozen | met |
-| Setup WNS, routed, SS | 0 ps or better | -52.1 ps, 252 endpoints (TNS -3.1 ns) | not measured | missed |
-| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | +0.4 ps at FF, both modes, every corner | not measured | A0 met |
-| Data slew | at most 150 ps (B0 100 ps) | 278.5 ps at SS, 313 pins over | not measured | missed |
-| Clock slew at every tree pin | at most 80 ps | 66.3 ps at SS, 65.0 ps at TT, 63.9 ps at FF | not measured | A0 met |
-| Register clock slew at TT | at most 60 ps | 30.5 ps | not measured | A0 met |
+| Setup WNS, routed, SS | 0 ps or better | -52.1 ps, 252 endpoints (TNS -3.1 ns) | -55.6 ps, 42 endpoints (TNS -0.55 ns) | missed |
+| Hold WNS, routed | 0 ps or better (B0 with 10 ps uncertainty) | +0.4 ps at FF, both modes, every corner | -0.4 ps at FF on 2 endpoints, both modes | A0 met |
+| Data slew | at most 150 ps (B0 100 ps) | 278.5 ps at SS, 313 pins over | 293.0 ps at SS, 902 pins over 100 ps (145 at TT, 88 at FF) | missed |
+| Clock slew at every tree pin | at most 80 ps | 66.3 ps at SS, 65.0 ps at TT, 63.9 ps at FF | 65.3 ps at SS on A0's frozen tree | A0 met |
+| Register clock slew at TT | at most 60 ps | 30.5 ps | 30.2 ps | A0 met |
 | Port-register skew | at most 50 ps | 78.2 ps at SS, 346 port registers over (clocks check failed) | not measured | missed |
 | Flop skew | about 50 ps planned | 138.8 ps at SS, 90.5 ps at FF | A0's frozen tree | missed |
 | Macro clock lead at FF | 40 to 60 ps | 11 of 24 macros inside | A0's frozen tree | missed |
-| SLVT share | at most 28% | 5.50% of cells | not measured | met |
-| Hold-buffer area | under 10% | 3.56% (10,489 cells) | not measured | met |
+| SLVT share | at most 28% | 5.50% of cells | 6.18% of cells | met |
+| Hold-buffer area | under 10% | 3.56% (10,489 cells) | 3.60% (10,620 cells) | met |
 | Utilization | 56% | 60.9% routed (cells, taps and macros), over the check's 60% | not measured | missed |
 | Outline | 1.6:1, frozen | 358.3 x 224.1 um, 1.599 | same outline (frozen check) | met |
-| Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | not measured | met |
+| Scan | 15 core chains within 1%, one ring chain | 1,229 to 1,230 flops, ring chain 67, shift simulation 16 of 16 | shift simulation 16 of 16 | met |
 | Global route overflow | none | 53 tracks at the main route, 123 after the repair | 2 tracks at the ECO's route | missed |
-| Detailed routing | no violation | none after pass 8; routing check passed | not measured | met |
-| DRC | no class beyond a stock block's | passed (166 of 828 windows) | not measured | met |
-| LVS | no open or short | clean | not measured | met |
-| Static IR drop | at most 3% per rail | 2.31% on VDD and 2.28% on VSS | not measured | met |
-| Power (sign-off workload, TT) | none set | 249.2 mW | not measured | measured |
-| B0 gap | about 2,000 cells | 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes) | not measured | met |
-| B0 ECO cells | at most 3,000 added or resized, 1% moved | | not measured | not measured |
-| B0 equivalence and frozen items | proved, unchanged | | not measured | not measured |
+| Detailed routing | no violation | none after pass 8; routing check passed | none after pass 8 | met |
+| DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows) | met |
+| LVS | no open or short | clean | clean | met |
+| Static IR drop | at most 3% per rail | 2.31% on VDD and 2.28% on VSS | IRDROP | met |
+| Power (sign-off workload, TT) | none set | 249.2 mW | POWER | measured |
+| B0 gap | about 2,000 cells | 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes) | 2,950 added or resized | met |
+| B0 ECO cells | at most 3,000 added or resized, 1% moved | | 2,950 (1,616 added, 1,334 resized), and 184 moved | met |
+| B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
 CI (`make ci`) passed in 780 s (13 min) on commit 6285857 on this
 machine, with 6 cores and no other run, within the 20 minutes aimed at.
@@ -256,8 +265,8 @@ Known weaknesses:
 
 ## Listed misses
 
-Each row of `signoff/pending`, with its figure. A0's rows are from
-database 16, and B0's still from ECO 06 on database 15.
+Each row of `signoff/pending`, with its figure, from database 16 and
+ECO 07.
 
 - `prw:slack`: setup -52.1 ps at SS (252 endpoints, TNS -3.1 ns) after
   nine attempts (databases 05, 06 and 08, the routed ECO of detailed
@@ -275,13 +284,14 @@ database 16, and B0's still from ECO 06 on database 15.
   the check's 60%.
 - `macro_power`: the locked macro power is added to the views' own 2.8
   mW per macro (249.2 mW in all).
-- `prw_b0:slack`: setup -196.2 ps at SS (1,301 endpoints), hold -1.0 ps
-  at FF (3 endpoints).
-- `prw_b0:electrical`: 504 data pins over 100 ps at SS, worst 323.1 ps.
-- `prw_b0:clocks`: port-register skew 81.7 ps on A0's frozen tree.
+- `prw_b0:slack`: setup -55.6 ps at SS (42 endpoints, TNS -0.55 ns),
+  hold -0.4 ps at FF (2 endpoints).
+- `prw_b0:electrical`: 902 data pins over 100 ps at SS, worst 293.0 ps.
+- `prw_b0:clocks`: port-register skew on A0's frozen tree.
 - `prw_b0:rtl` (a fault of the check): as on A0.
-- `b0_clock_tree`: the clock-tree and clock-slew checks fail on A0's
-  frozen tree as on A0.
+- `b0_clock_tree`: the clock-tree check fails on A0's frozen tree as on
+  A0 (flop skew 137.7 ps at SS, 14 of 24 macros outside their window at
+  FF); the clock slew passes.
 
 ## Using it
 
