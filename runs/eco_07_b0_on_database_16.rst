@@ -144,6 +144,8 @@ and B0's own checks on it. Its failing items::
    OPEN  electrical   7 of 13 items passed
            fail slew/func/SS: 902 pins over; worst place54664/A 0.293 ns (at most 0.1)
    OPEN  rtl          4 of 6 items passed
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.077333 ns (at most 0.05), u_out_fifo.out_data[452]$_DFFE_PP_/CLK at 0.5509, mean 0.4736; 312 of 5711 port registers over
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,7 @@ pins over) does not hold once every data net is routed again. A second
 slew repair on the routed extraction, with a route of the nets that it
 touches, was not run, and the threshold swaps had already reached the
 cap of 3,000 cells.
+
+`make handoff-b0` then built B0's views from B0's extraction and read
+each one back (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both
+modes and the GDS).

@@ -32,7 +32,7 @@ The project's own checks pass the clock slew (66.3 ps at SS), the SLVT
 share, the hold cells, the scan shift simulation and the four-state
 reset check, and fail utilization (60.9% against the check's 60%) and
 the clock tree (flop skew 138.8 ps at SS, 13 of 24 macros outside their
-window at FF). `make handoff-a0` built and read back A0's views.
+window at FF).
 
 B0 is ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 The ECO now repairs setup before hold, and a step after the route
@@ -47,7 +47,8 @@ packet-buffer path as A0, hold at FF by 0.4 ps on 2 scan links, and
 of every data net laid longer than the repair's estimate. B0's own
 checks pass the clock slew (65.3 ps at SS), the SLVT share (6.18%), the
 hold cells (3.60% of the cell area) and the scan shift simulation, and
-fail the clock tree on A0's frozen tree.
+fail the clock tree on A0's frozen tree. `make handoff-a0` and
+`make handoff-b0` built and read back the views of both revisions.
 
 Release 1.0 (`make signoff` on commit de9e888, routed database 08 and
 ECO 03, `runs/drt_08_clean_checkout.rst`) was the previous release.
@@ -141,7 +142,7 @@ ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 | Data slew | at most 150 ps (B0 100 ps) | 278.5 ps at SS, 313 pins over | 293.0 ps at SS, 902 pins over 100 ps (145 at TT, 88 at FF) | missed |
 | Clock slew at every tree pin | at most 80 ps | 66.3 ps at SS, 65.0 ps at TT, 63.9 ps at FF | 65.3 ps at SS on A0's frozen tree | A0 met |
 | Register clock slew at TT | at most 60 ps | 30.5 ps | 30.2 ps | A0 met |
-| Port-register skew | at most 50 ps | 78.2 ps at SS, 346 port registers over (clocks check failed) | not measured | missed |
+| Port-register skew | at most 50 ps | 78.2 ps at SS, 346 port registers over (clocks check failed) | 77.3 ps at SS, 312 port registers over, on A0's frozen tree | missed |
 | Flop skew | about 50 ps planned | 138.8 ps at SS, 90.5 ps at FF | A0's frozen tree | missed |
 | Macro clock lead at FF | 40 to 60 ps | 11 of 24 macros inside | A0's frozen tree | missed |
 | SLVT share | at most 28% | 5.50% of cells | 6.18% of cells | met |
@@ -153,8 +154,8 @@ ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 | Detailed routing | no violation | none after pass 8; routing check passed | none after pass 8 | met |
 | DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows) | met |
 | LVS | no open or short | clean | clean | met |
-| Static IR drop | at most 3% per rail | 2.31% on VDD and 2.28% on VSS | IRDROP | met |
-| Power (sign-off workload, TT) | none set | 249.2 mW | POWER | measured |
+| Static IR drop | at most 3% per rail | 2.31% on VDD and 2.28% on VSS | 2.30% on VDD and 2.24% on VSS | met |
+| Power (sign-off workload, TT) | none set | 249.2 mW | not read from the run | measured |
 | B0 gap | about 2,000 cells | 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes) | 2,950 added or resized | met |
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 2,950 (1,616 added, 1,334 resized), and 184 moved | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
@@ -287,7 +288,7 @@ ECO 07.
 - `prw_b0:slack`: setup -55.6 ps at SS (42 endpoints, TNS -0.55 ns),
   hold -0.4 ps at FF (2 endpoints).
 - `prw_b0:electrical`: 902 data pins over 100 ps at SS, worst 293.0 ps.
-- `prw_b0:clocks`: port-register skew on A0's frozen tree.
+- `prw_b0:clocks`: port-register skew 77.3 ps at SS on A0's frozen tree.
 - `prw_b0:rtl` (a fault of the check): as on A0.
 - `b0_clock_tree`: the clock-tree check fails on A0's frozen tree as on
   A0 (flop skew 137.7 ps at SS, 14 of 24 macros outside their window at
