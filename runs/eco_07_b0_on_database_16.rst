@@ -146,6 +146,13 @@ and B0's own checks on it. Its failing items::
    OPEN  rtl          4 of 6 items passed
    OPEN  clocks       13 of 16 items passed
            fail port_skew/func/SS/core_clk: 0.077333 ns (at most 0.05), u_out_fifo.out_data[452]$_DFFE_PP_/CLK at 0.5509, mean 0.4736; 312 of 5711 port registers over
+   PASS  goals        10 of 10 items passed
+   SIGNOFF OPEN prw_b0 (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Every miss is listed in `signoff/pending`. The goals read 2,950 cells
+added or resized against 3,000 and 184 moved, 1,429 under 1% of A0's
+cells. The static drop is 2.30% on VDD and 2.24% on VSS, and power on
+the sign-off workload 249.7 mW.
 
 .. list-table::
    :header-rows: 1

@@ -675,3 +675,12 @@ its record gives at FF. TNS is in ns.
      - none after pass 8; LVS clean, DRC passed
      - 21,467
      - drt_16_clean_checkout.rst
+   * - eco 07
+     - the B0 ECO on routed database 16: repair with setup before hold, the route of the data nets, threshold swaps on the routed block, a whole B0 sign-off run with `--record` and B0's own checks
+     - -23.9 (repair estimate), -70.3 (after the route), -55.6 (sign-off, SS)
+     - -0.55 (sign-off, SS)
+     - -0.4 (sign-off, FF, 10 ps uncertainty)
+     - 2 tracks at the ECO's global route
+     - none after pass 8; LVS clean, DRC passed
+     - 2,950 cells added or resized
+     - eco_07_b0_on_database_16.rst

@@ -155,7 +155,7 @@ ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 | DRC | no class beyond a stock block's | passed (166 of 828 windows) | passed (166 of 828 windows) | met |
 | LVS | no open or short | clean | clean | met |
 | Static IR drop | at most 3% per rail | 2.31% on VDD and 2.28% on VSS | 2.30% on VDD and 2.24% on VSS | met |
-| Power (sign-off workload, TT) | none set | 249.2 mW | not read from the run | measured |
+| Power (sign-off workload, TT) | none set | 249.2 mW | 249.7 mW | measured |
 | B0 gap | about 2,000 cells | 1,506 cells predicted (100 delay cells, 1,406 buffers or resizes) | 2,950 added or resized | met |
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 2,950 (1,616 added, 1,334 resized), and 184 moved | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
