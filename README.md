@@ -39,9 +39,9 @@ The ECO now repairs setup before hold, and a step after the route
 changes only threshold flavours, which needs no new wire. It adds or
 resizes 2,950 cells against the cap of 3,000. B0's whole `signoff run`
 reads SIGNOFF OPEN, every miss listed. It passes equivalence with A0's
-netlist, every frozen item, the bench and the gate-level bench, LVS, DRC on its sampled windows and the static
-drop. It misses setup at SS by 55.6 ps on 42 endpoints (TNS -0.55 ns,
-against -196.2 ps on 1,301 endpoints for ECO 06), led by the same
+netlist, every frozen item, the bench and the gate-level bench, LVS,
+DRC on its sampled windows and the static drop. It misses setup at SS
+by 55.6 ps on 42 endpoints (TNS -0.55 ns, against -196.2 ps on 1,301 endpoints for ECO 06), led by the same
 packet-buffer path as A0, hold at FF by 0.4 ps on 2 scan links, and
 902 data pins over 100 ps at SS (worst 293.0 ps), which the new route
 of every data net laid longer than the repair's estimate. B0's own
