@@ -160,7 +160,9 @@ ECO 07 on database 16 (`runs/eco_07_b0_on_database_16.rst`).
 | B0 ECO cells | at most 3,000 added or resized, 1% moved | | 2,950 (1,616 added, 1,334 resized), and 184 moved | met |
 | B0 equivalence and frozen items | proved, unchanged | | equiv 6 of 6, frozen 5 of 5 (tree, logic, pins, pin order, outline) | met |
 
-CI (`make ci`) passed in 780 s (13 min) on commit 6285857 on this
+CI (`make ci`) passed in 1,728 s on commit 955aaa2 with no other run,
+over the 20 minutes aimed at (bench 561 s, global placement 1,072 s).
+It passed in 780 s (13 min) on commit 6285857 on this
 machine, with 6 cores and no other run, within the 20 minutes aimed at.
 On commit 5d6f25c it passed in 1,921 s beside the global-route repair of
 a sign-off run and a mutants run of the bench, over the 20 minutes
